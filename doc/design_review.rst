@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan of the slice was reviewed before any design work by reviewers who had only the requirements and the plan. They worked
+concrete cases through it and reported the faults below, each with the case that shows it. The plan was fixed before the RTL
+was written, and no requirement was eased. The last column names the test or run that covers each fix. Rows marked *open* have
+no result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - At 34 GBd a line near 31 GBd leaves about one slot in eleven empty. With slots B0, B1, bubble, B2, B3, B4, a lookahead
+       counted in slots leaves B1 one beat short, so every bubble degrades the three beats before it (about 29% of beats).
+     - The window, unwrap and variance advance on symbol beats only. The smoother runs in every slot for the due beat and
+       takes its window position from the symbol beats seen in a five-slot lookahead. Up to two non-symbol slots in five
+       change nothing.
+     - Testbench runs with bubbles at one slot in eleven and in bursts of two in five, equal to the model and to the same
+       symbols without gaps.
+   * - DR-2
+     - serious
+     - A pilot (1+j)/sqrt(2) received as (20, 20) with no phase error. Swaps and negations alone give an angle of 1/8 turn, so
+       the data point (20, -20) derotates to (0, -28), on a decision boundary.
+     - The exact product with the conjugate of the known pilot, in the model and the RTL.
+     - Testbench runs with zero and fixed phase offsets that check the derotated lanes against the constellation.
+   * - DR-3
+     - serious
+     - At 8 dB pilot SNR the squared pilot increment holds 0.16 rad\ :sup:`2` of additive noise against
+       6.5e-4 rad\ :sup:`2` of laser phase noise, so a row chosen from it follows SNR and not phase noise.
+     - Two accumulators of squared pilot-phase differences at spacings 1 and 7. Their difference is six times the
+       phase-noise variance and drives the row thresholds.
+     - Testbench run at two pilot SNRs and two linewidths, in which the row read back follows linewidth only.
+   * - DR-4
+     - serious
+     - LANES may be 30 to 36, but 36 lanes of 12 bits are 432 bits, more than the 414 bits of nine macros.
+     - The two pilot lanes travel in flops beside the SRAMs, which hold (LANES - 2) x 12 bits, 408 at LANES = 36.
+     - Trial synthesis at LANES = 30, 32 and 36, and short testbench runs at 30 and 36.
+   * - DR-5
+     - serious
+     - The tap table's clock gate opens only on its write strobe. No packet arrives during reset, so the defaults never load,
+       and a gate-level run from a random start smooths with random taps.
+     - A gated register that has a reset has the reset in its gate enable.
+     - Four-state simulation after reset, and the sign-off gate-level runs from random and all-ones starts (open).
+   * - DR-6
+     - serious
+     - With the phase path gated by its own slot's valid bit, a beat before a bubble interpolates toward a stale phase of the
+       next beat.
+     - Only the wide data path is gated by slot valid. Each beat's three boundary phases are computed in its own slot.
+     - The DR-1 runs, with bubbles and packets at every lane position of the lookahead.
+   * - DR-7
+     - serious
+     - The variance estimate, the PRBS, the last pilot phase and the sticky flags were not reset. From all ones the variance
+       picks the top row for about 130 beats, and a random PRBS gives wrong pilots until ``in_sof``.
+     - Every register that holds state from one beat to the next is reset.
+     - Four-state simulation in which no control output is unknown after reset, and the gate-level runs from all ones (open).
+   * - DR-8
+     - serious
+     - ``rst_n`` falls in cycle j while a registered ``in_ready`` is still high, so a beat is accepted and then dropped with no
+       reply.
+     - ``in_ready`` is ``rst_n`` AND a ready register. The two pins sit together and the 161 ps path between them is timed.
+     - Testbench run with reset asserted in mid-traffic with ``in_valid`` high and a transfer offered in the first cycle after
+       reset ends. Port timing in sign-off.
+   * - DR-9
+     - serious
+     - The zones left the north-west quarter near 16% full while the south half started near 72%, exactly where the bus bends.
+       The area sum was also wrong (13,055 um\ :sup:`2`, not 13,600).
+     - The phase logic is centred on lane LANES/2 over the whole west half, rotators spill west and not north, and every
+       quarter starts within 10% of the mean density. The outline was recomputed.
+     - Floorplan run record with the density of each quarter and the global-route congestion map (open).
+   * - DR-10
+     - moderate
+     - The SRAM has a typical-only timing view, which sign-off derates by 10%, not 5%. Hold at FF needs about 58 ps at its
+       inputs against about 37 ps of flop clock-to-output.
+     - The budget states 10% on the SRAMs, SRAM figures are marked as estimates, and the macros are clocked about 25 ps early.
+     - The constraints, and setup and hold in both modes at SS and FF in sign-off (open).
+   * - DR-11
+     - moderate
+     - An exponential variance average is a second loop, a four-operand add of about 28 bits (about 1,000 ps in RVT at SS).
+     - Three loops are listed: the unwrap register and two block accumulators with two-operand adds, placed together, LVT
+       allowed.
+     - Placed timing report of the three loop paths at SS.

@@ -1,0 +1,360 @@
+cpe_slice interface
+===================
+
+``cpe_slice`` derotates one polarization of a DP-QPSK stream. Every clock cycle it can take one beat of ``LANES`` equalized
+symbols from the equalizer and, exactly ``L = 22`` cycles later, deliver the same beat derotated to the demapper. This note
+specifies what is seen at the ports and registers, bit for bit, so that the testbench and the reference model can be written
+from it alone. ``H = LANES/2`` is the pilot spacing
+in symbols.
+
+Ports
+-----
+
+All ports are sampled and driven on the rising edge of ``clk`` in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - a beat is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - the beat is taken in this cycle
+   * - ``in_mark``
+     - in
+     - 1
+     - the beat is a configuration packet
+   * - ``in_sof``
+     - in
+     - 1
+     - first symbol beat of a pilot frame
+   * - ``in_data``
+     - in
+     - 12 x LANES
+     - lane i in bits [12i+11:12i], I in the upper six bits, Q in the lower six, both two's complement
+   * - ``out_valid``
+     - out
+     - 1
+     - a beat is delivered
+   * - ``out_mark``
+     - out
+     - 1
+     - the beat is a status packet
+   * - ``out_sof``
+     - out
+     - 1
+     - ``in_sof`` of the same beat
+   * - ``out_data``
+     - out
+     - 12 x LANES
+     - derotated lanes (same packing) or the status reply
+   * - ``scan_clk``
+     - in
+     - 1
+     - test clock, 10 ns
+   * - ``scan_mode``
+     - in
+     - 1
+     - selects ``scan_clk`` for the whole block; static in each mode
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs
+
+``in_mark``, ``in_sof`` and ``in_data`` are read only in a cycle in which ``in_valid`` and ``in_ready`` are both high.
+
+Slots
+-----
+
+Every cycle is a slot. Slot ``t`` is *accepted* when ``in_valid`` and ``in_ready`` are both high in cycle ``t``. An accepted slot is a
+*symbol beat* when ``in_mark`` is low and a *packet beat* when it is high. Every other slot is a *bubble*.
+
+The block never stalls and has no ready from the demapper. Each slot leaves the block exactly ``L = 22`` cycles after it entered,
+so order and spacing are kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot ``t``
+     - Cycle ``t + 22``
+   * - symbol beat
+     - ``out_valid`` = 1, ``out_mark`` = 0, ``out_sof`` = ``in_sof`` of slot ``t``, ``out_data`` = the derotated lanes
+   * - packet beat
+     - ``out_valid`` = 1, ``out_mark`` = 1, ``out_sof`` = ``in_sof`` of slot ``t``, ``out_data`` = the reply
+   * - bubble
+     - ``out_valid`` = 0, ``out_mark`` = 0, ``out_sof`` = 0, ``out_data`` holds its value of cycle ``t + 21``
+
+``in_ready`` is high in every cycle except those described under reset.
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk`` and is registered with the other inputs, so the logic behind the input register is reset one
+cycle after the port.
+
+* ``in_ready`` = ``rst_n`` AND ``rst_q``, where ``rst_q`` is ``rst_n`` of the previous cycle. No slot is accepted in a cycle in which
+  ``rst_n`` is low, nor in the first cycle after it returns high.
+* If ``rst_n`` is low in cycle ``j`` and high in cycle ``j - 1``, every register that holds state is reset at the end of cycle
+  ``j + 1``. Outputs of cycles up to ``j + 1`` are delivered as usual (slots up to ``j - 21``). Slots ``j - 20`` to ``j - 1`` are
+  discarded: from cycle ``j + 2`` on, ``out_valid``, ``out_mark`` and ``out_sof`` are 0 until the first slot accepted after the reset
+  reaches the output. ``out_data`` is not reset and holds.
+* If ``rst_n`` is high in cycle ``k`` for the first time after a reset, ``in_ready`` is low in cycle ``k`` and high from cycle ``k + 1``.
+  The first slot that can be accepted is ``k + 1``.
+* Reset values are given with each register below. The pilot window, the unwrap register, the last pilot phase, the PRBS state,
+  the variance accumulators, the block counter, the status counters, the sticky flags, the configuration registers and the tap
+  table are all reset. Pipeline data registers are not.
+
+The block has one clock domain in each mode, so there is no reset of one domain alone. ``scan_mode`` and ``scan_en`` are 0 in
+functional mode, and the test clock ``scan_clk`` is then unused.
+
+Pilots
+------
+
+Lanes ``0`` and ``H`` of every symbol beat carry known QPSK pilots. A beat therefore carries two pilots, ``A`` (lane 0) and ``B``
+(lane ``H``), and the pilots of successive symbol beats form one sequence with a spacing of ``H`` symbols. Bubbles and packet beats
+carry no pilots and do not advance anything in the phase path.
+
+The known values come from a PRBS with the polynomial x\ :sup:`15` + x\ :sup:`14` + 1 in a 15-bit state ``S``. One step computes
+``b = S[14] XOR S[13]`` and shifts, ``S = {S[13:0], b}``. Each symbol beat takes four steps, giving bits ``b0`` to ``b3`` in order.
+On a symbol beat with ``in_sof`` high, the steps start from the ``PRBS_SEED`` register instead of ``S``. After the beat, ``S`` holds the
+state after the fourth step. ``S`` resets to ``15'h7FFF``. ``in_sof`` on a packet beat is ignored and sets a sticky flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pilot
+     - Known I
+     - Known Q
+   * - A (lane 0)
+     - ``b0 ? -1 : +1``
+     - ``b1 ? -1 : +1``
+   * - B (lane ``H``)
+     - ``b2 ? -1 : +1``
+     - ``b3 ? -1 : +1``
+
+Phase path
+----------
+
+Phases are unsigned fractions of a turn. A 12-bit phase counts 1/4096 turn; the unwrapped phase ``U`` is a 16-bit value modulo 16
+turns. ``wrap12(x)`` maps an integer into [-2048, 2047] modulo 4096, ``wrap16(x)`` into [-32768, 32767] modulo 65536,
+``sat(x, lo, hi)`` clamps, and ``>>>`` is an arithmetic shift that rounds toward minus infinity.
+
+Pilot error. With received lane ``(rI, rQ)`` and known ``(kI, kQ)``, the exact product with the conjugate is
+``zI = rI*kI + rQ*kQ`` and ``zQ = rQ*kI - rI*kQ``, in [-64, 64].
+
+Angle. ``p = angle(zI, zQ)`` is computed by this procedure, which the RTL and the model follow exactly:
+
+1. If ``zI < 0``: ``x = -zI*16``, ``y = -zQ*16``, ``a = 32768``; else ``x = zI*16``, ``y = zQ*16``, ``a = 0``.
+2. For ``i`` from 0 to 11: if ``y >= 0``, then ``x, y, a = x + (y >>> i), y - (x >>> i), a + T[i]``; else
+   ``x, y, a = x - (y >>> i), y + (x >>> i), a - T[i]`` (all right sides use the old ``x`` and ``y``).
+3. ``p = ((a + 8) >>> 4) mod 4096``.
+
+``T`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5 (65536 times atan(2\ :sup:`-i`) / 2 pi, rounded).
+
+Unwrap. Let ``pA`` and ``pB`` be the angles of the beat's two pilots and ``pL`` the angle of pilot B of the previous symbol beat
+(``pL`` resets to 0). Then ``d1 = wrap12(pA - pL)``, ``d2 = wrap12(pB - pA)``, ``UA = (U + d1) mod 65536`` and
+``UB = (U + d1 + d2) mod 65536``. The unwrap register ``U`` (reset 0) takes ``UB`` after each symbol beat, and ``pL`` takes ``pB``.
+
+Window. The window holds the ``(UA, UB)`` pairs of the last eight symbol beats, newest first, ``W[0]`` to ``W[7]``. It shifts only on
+symbol beats and resets to zeros.
+
+Lookahead. Each slot ``t`` is *due* at the smoother five slots after its pair enters the window. Let ``s`` be the number of symbol
+beats among slots ``t + 1`` to ``t + 5``. The due beat then sits at ``W[s]``. With ``f = min(3, s)``, the beats ``E[j]`` around it are:
+
+* ``E[j] = W[s - j]`` for ``j`` from -2 to ``f``;
+* for ``j`` from ``f + 1`` to 3 (future beats not seen within five slots), both phases of ``E[j]`` are ``E[f].UB``. This is the rule
+  for missing future pilots: the newest unwrapped phase seen is held.
+
+With up to two bubbles or packets among the five following slots, ``f = 3`` and the result is the same as without gaps. A slot that
+is not a symbol beat is also due, but its phases are not used.
+
+Smoother. The ten pilot phases around the due beat are ``P[0..9]`` = ``E[-2].UB, E[-1].UA, E[-1].UB, E[0].UA, E[0].UB, E[1].UA,
+E[1].UB, E[2].UA, E[2].UB, E[3].UA``. With ``R = E[0].UA`` and ``rel[m] = sat(wrap16(P[m] - R), -8192, 8191)``, the three boundary
+phases are, for ``o`` = 0 (pilot A), 1 (pilot B) and 2 (lane 0 of the next beat):
+
+``phi[o] = (R + ((sum over i = 0..7 of TAP[row][i] * rel[o + i]) + 128) >>> 8) mod 65536``
+
+``TAP`` entries are 10-bit two's complement with eight fraction bits. ``row`` is the row in use in cycle ``t + 13`` (see variance).
+
+Interpolation. Lanes form ``G = ceil(LANES/8)`` groups of eight, the last one shorter when ``LANES`` is not a multiple of 8.
+Group ``g`` spans lanes ``8g`` to ``last = min(8g + 7, LANES - 1)`` and ``x2 = 8g + last`` is twice its centre in symbols. If
+``x2 < LANES``: base ``phi[0]``, next ``phi[1]``, ``x = x2``; else base ``phi[1]``, next ``phi[2]``, ``x = x2 - LANES``. The weight is
+``w = floor((512*x + LANES) / (2*LANES))`` and the group phase is
+
+``theta = ((base + ((wrap16(next - base) * w + 128) >>> 8)) mod 65536) mod 4096``.
+
+cos and sin. ``k = ((theta + 8) >>> 4) mod 256``, ``C = round(127 * cos(2 pi k / 256))`` and ``S = round(127 * sin(2 pi k / 256))``,
+rounded half away from zero (no value is a half). The values are generated and committed as a table.
+
+Rotator. Each lane ``(I, Q)`` of group ``g`` leaves as ``I' = sat((I*C + Q*S + 64) >>> 7, -32, 31)`` and
+``Q' = sat((Q*C - I*S + 64) >>> 7, -32, 31)``. The pilot lanes are derotated like the others.
+
+Variance and row
+----------------
+
+The row of taps follows the phase-noise variance. For each symbol beat the model forms ``s1 = d1^2 + d2^2`` and
+``s7 = sat(wrap16(UA - W[4].UB), -2048, 2047)^2 + sat(wrap16(UB - W[3].UA), -2048, 2047)^2``, where ``W`` is the window as it holds
+just after the beat entered (so ``W[4]`` is the fourth symbol beat before it). These are the squared pilot-phase differences at
+spacings 1 and 7.
+
+Two accumulators ``A1`` and ``A7`` (reset 0) and a block counter ``C`` (reset 0) advance on each symbol beat ``t`` in cycle ``t + 10``
+with ``B = BLOCK_LOG2`` as it stands in that cycle:
+
+* if ``C + 1 < 2^B``: ``C = C + 1``, ``A1 = A1 + s1``, ``A7 = A7 + s7``;
+* else the block ends: ``C = 0``, ``A1 = A7 = 0``, and ``D = (A7 + s7) - (A1 + s1)`` is taken.
+
+In cycle ``t + 12`` of the beat that ended a block, ``VARIANCE = sat(D >>> (B + 1), 0, 65535)`` with ``B`` as it stands in that
+cycle, and the estimated row becomes 3, 2, 1 or 0 as ``VARIANCE`` is at least ``THRESHOLD3``, ``THRESHOLD2``, ``THRESHOLD1`` or none
+of them. A clamp at 65535 sets a sticky flag. The new row is in use from cycle ``t + 13``, so the beat that ends a block is the first
+smoothed with it. The row in use is ``FORCE_ROW`` when ``FORCE_ROW_EN`` is set, else the estimated row (reset 0).
+
+Packets
+-------
+
+A packet beat carries one command in ``in_data[63:0]``. The rest of the beat is ignored. The command is executed in cycle ``t + 1``
+for slot ``t``, and its reply replaces the beat's data on the way out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Command
+     - Reply
+   * - [7:0]
+     - tag
+     - tag
+   * - [11:8]
+     - opcode: 1 read, 2 write
+     - opcode
+   * - [23:12]
+     - register address
+     - register address
+   * - [27:24]
+     - ignored
+     - status: 0 done, 1 unknown opcode, 2 unknown address, 3 read-only
+   * - [31:28]
+     - ignored
+     - 0
+   * - [63:32]
+     - write data
+     - the register's value after the command, 0 unless the status is 0
+
+Bits above 63 of the reply are 0. An unknown opcode is not checked for its address. A write to a read-only register changes
+nothing. Each failed command sets its sticky flag.
+
+Timing of configuration
+-----------------------
+
+A command in slot ``t`` sees the registers as they stand in cycle ``t + 1`` and a write changes them from cycle ``t + 2``. Counters
+read in slot ``t`` count the slots before ``t``. The same rule places every other use:
+
+* ``PRBS_SEED`` is used by every ``in_sof`` beat in a later slot.
+* A write of ``TAP``, ``FORCE_ROW`` or ``FORCE_ROW_EN`` in slot ``t`` is used for every symbol beat from slot ``t - 11`` on (the smoother
+  reads them in cycle ``u + 13`` for slot ``u``). Beats up to slot ``t - 12`` use the old value. Writing the row in use is allowed.
+* ``BLOCK_LOG2`` and the thresholds are used at the block end as described above.
+
+Registers
+---------
+
+Addresses are 12-bit word addresses. Every register is 32 bits wide on reads, with unused bits 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0xC501_00nn``
+     - ``nn`` = LANES
+   * - ``0x001``
+     - ``CONTROL``
+     - RW
+     - ``0x0000_00A0``
+     - [0] ``FORCE_ROW_EN``, [2:1] ``FORCE_ROW``, [7:4] ``BLOCK_LOG2``
+   * - ``0x002``
+     - ``PRBS_SEED``
+     - RW
+     - ``0x0000_7FFF``
+     - [14:0]
+   * - ``0x003`` to ``0x005``
+     - ``THRESHOLD1`` to ``3``
+     - RW
+     - generated
+     - [15:0]
+   * - ``0x008``
+     - ``VARIANCE``
+     - RO
+     - 0
+     - [15:0], six times the phase-noise variance per pilot spacing in (1/4096 turn)\ :sup:`2`
+   * - ``0x009``
+     - ``ROW``
+     - RO
+     - 0
+     - [1:0] row in use, [3:2] estimated row
+   * - ``0x00A``
+     - ``BEAT_COUNT``
+     - RO
+     - 0
+     - symbol beats, modulo 2\ :sup:`32`
+   * - ``0x00B``
+     - ``PACKET_COUNT``
+     - RO
+     - 0
+     - packet beats, modulo 2\ :sup:`32`
+   * - ``0x00C``
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - symbol beats with ``in_sof``, modulo 2\ :sup:`32`
+   * - ``0x00D``
+     - ``ERROR_FLAGS``
+     - RW1C
+     - 0
+     - sticky: [0] unknown opcode, [1] unknown address, [2] read-only write, [3] ``in_sof`` on a packet, [4] variance clamped
+   * - ``0x100 + 8r + i``
+     - ``TAP[r][i]``
+     - RW
+     - generated
+     - [9:0], row ``r`` = 0 to 3, tap ``i`` = 0 to 7
+
+Writes keep only the listed fields. ``ERROR_FLAGS`` bits are cleared by writing 1. A flag raised by a command reads as set from the
+next slot on. A flag raised in the same cycle as a write of 1 to it stays set. Row 0 is for the lowest phase noise. Rows and thresholds
+are generated by ``model/cpe_coefficients.py``.
+
+Order on shared resources
+-------------------------
+
+* Commands execute in slot order, one per cycle, so two packets to one register need no rule beyond their order.
+* A ``TAP`` write and the smoother's read of the same row can meet in one cycle. The smoother then uses the old value; the slot
+  rule above gives the exact split.
+* A row change at a block end and a ``FORCE_ROW`` write can meet in one cycle. The row in use is then taken from both as written.
+* The delay line writes and reads different words in every cycle (the read offset is 14 words), so no read meets a write of the
+  same word.

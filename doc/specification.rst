@@ -1,0 +1,178 @@
+cpe_slice specification
+=======================
+
+``cpe_slice`` is the carrier phase recovery slice of a 100G coherent-lite DSP for metro access (DP-QPSK near 31 GBd). The chip
+carries two copies, one for each polarization. Each copy takes ``LANES`` equalized symbols per cycle at 1.0625 GHz, estimates the
+carrier phase from two known pilots per beat, smooths the pilot phases with an 8-tap Wiener filter and derotates every symbol.
+We follow the parallel, PLL-free feed-forward structure of "Coherent optical communication: towards realtime systems at
+40 Gbit/s and beyond" (Pfau et al., Optics Express 16(2), 2008), sections 3.2 and 4. Its coupler front end (section 5) is outside
+the block.
+
+What is seen at the ports and registers is specified in the interface note, which is the reference for the testbench and the
+model. This note covers the implementation.
+
+Pipeline
+--------
+
+Stage ``Rk`` is the register that holds slot ``t`` in cycle ``t + k``. The latency from the input port to the output port is 22
+cycles, two under the limit of 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Phase path
+     - Data path
+   * - R1
+     - input register: every input, ``rst_n`` included
+     - input register
+   * - R2
+     - conjugate products of pilots A and B; PRBS state advanced in cycle ``t + 1``
+     - command executed in cycle ``t + 1``; the reply replaces a packet's data
+   * - R3 to R6
+     - angle, three CORDIC iterations a stage; R6 holds ``pA`` and ``pB``
+     - R3 is the SRAM write register; the macro writes at the end of cycle ``t + 3``
+   * - R7
+     - wrapped increments ``d1``, ``d2``; ``pL`` updated
+     - pilot lanes and control travel in flops beside the SRAMs
+   * - R8
+     - unwrap loop (``U`` and the window shift at the end of cycle ``t + 7``); ``s1`` squares
+     -
+   * - R9, R10
+     - spacing-7 differences, then ``s7`` squares; the accumulators add in cycle ``t + 10``
+     -
+   * - R11, R12
+     - block-end snapshot, then ``D``; ``VARIANCE`` and the row are set in cycle ``t + 12``
+     -
+   * - R13
+     - lookahead ends; the smoother reads the window, the row and the taps in cycle ``t + 13``
+     -
+   * - R14, R15
+     - smoother: products, then the three boundary phases
+     -
+   * - R16
+     - interpolation to the group phases
+     -
+   * - R17
+     - cos and sin of each group
+     - the SRAM read address register holds slot ``t``'s word
+   * - R18, R19
+     - fan-out repeaters
+     - macro read data in cycle ``t + 18``; R19 is the read register
+   * - R20, R21
+     - 
+     - rotators: products, then sum, round and saturate; packets bypass
+   * - R22
+     -
+     - output register
+
+The delay line writes word ``P`` and reads word ``P - 14`` (modulo 32) in every cycle, where ``P`` is a free-running 5-bit pointer,
+so slot ``t`` is written in cycle ``t + 3`` and its address is read in cycle ``t + 17``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+     - Stages
+   * - Input stage
+     - registers every input at the west edge and forms ``in_ready``
+     - R1
+   * - Pilot extraction
+     - PRBS known values, exact product with the conjugate of each known pilot, 12-bit angle by a 12-step CORDIC
+     - R2 to R6
+   * - Unwrap
+     - wrapped increments between pilots (feed-forward), then the one-cycle loop on ``U``
+     - R7, R8
+   * - Window and lookahead
+     - eight symbol beats of unwrapped phases, shifted on symbol beats only; the due beat and its neighbours are picked by
+       the count of symbol beats in the five following slots
+     - R9 to R13
+   * - Variance
+     - squared pilot-phase differences at spacings 1 and 7, two block accumulators, ``VARIANCE`` and the row at each block end
+     - R8 to R12
+   * - Wiener smoother
+     - eight taps of the row in use on phases relative to the due beat's pilot A, three outputs per beat
+     - R14, R15
+   * - Interpolation
+     - linear, to the centre of each group of eight lanes
+     - R16
+   * - cos and sin
+     - a quarter-wave table of 65 entries for each group
+     - R17
+   * - Fan-out
+     - two registered repeater stages that carry each group's cos and sin to its rotators
+     - R18, R19
+   * - Delay line
+     - the data lanes of every slot in SRAM, the two pilot lanes and the slot's control bits in flops
+     - R2 to R19
+   * - Packet unit
+     - command decode, register map, counters, sticky flags and the reply
+     - R2
+   * - Rotators
+     - one complex multiply per lane, then sum, round and saturate to six bits; packets bypass them
+     - R20, R21
+   * - Output stage
+     - output register at the east edge
+     - R22
+
+The phase path has exactly three one-cycle loops: the unwrap register ``U`` (a 16-bit add of an increment formed a cycle earlier,
+and a hold select) and the two variance accumulators (two-operand adds of 39 bits). Everything else is feed-forward. The three
+loops sit together in the placement, and LVT cells are allowed on them.
+
+Sizes
+-----
+
+* The SRAMs hold the ``(LANES - 2) x 12`` data bits of each slot, so ``ceil((LANES - 2) x 12 / 46)`` macros are needed: eight at
+  ``LANES = 30`` and 32, nine at 34 and 36 (408 of 414 bits used). The words are 32 deep and the data wait 14 cycles in them.
+* The accumulators need 39 bits: a squared difference is at most 2\ :sup:`22`, two of them are added per beat, and a block is at
+  most 2\ :sup:`15` beats.
+* Relative phases in the smoother are clamped to 14 bits (plus and minus a turn and a half). A 14 x 10 product and a sum of
+  eight fit in 27 bits.
+* ``G = ceil(LANES / 8)`` groups: four at ``LANES = 30`` and 32, five at 34 and 36.
+
+Clocking
+--------
+
+``clk`` (941 ps, 1.0627 GHz) and ``scan_clk`` (10 ns) meet in one clock multiplexer at the root of the tree, selected by
+``scan_mode``. ``scan_mode`` is static in each mode, so the multiplexer needs no glitch protection, and each mode sees one clock,
+so there is no crossing. The SRAMs run on the same tree as the flops.
+
+The macros have only a typical timing view (218 ps clock to read data, 50 ps setup and hold), which sign-off derates by 10%.
+All SRAM figures are therefore estimates. Hold at FF needs about 58 ps at the macro inputs against about 37 ps of flop
+clock-to-output, so the macros are clocked about 25 ps early before any hold buffer is spent. That leaves about 200 ps at SS for
+the path from the write register into the macro, which is why the write and read registers sit next to the macros.
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk`` and is registered with the other inputs. The registered copy resets every register that
+holds state from one beat to the next: valid bits, the delay-line pointer, counters, the PRBS, ``U``, the last pilot phase, the
+window, the accumulators and the block counter, ``VARIANCE`` and the row, sticky flags, configuration and the tap table. Datapath
+stage registers have no reset. ``in_ready`` is ``rst_n`` AND the registered ``rst_n``, so no beat is accepted in a cycle in which
+``rst_n`` is low. That port-to-port path has 941 - 376 - 376 - 28 = 161 ps, so the two pins sit next to each other on the west
+edge.
+
+Clock gating
+------------
+
+Every clock gate is a kit ``ICGx1`` behind ``cpe_clock_gate``, with ``scan_en`` on its test enable.
+
+* The wide data path (input data, the packet stage, the SRAM write and read registers, the pilot-lane flops, rotators and the
+  output register) is gated by the slot's valid bit.
+* The window is gated by the symbol-beat strobe and the tap table by its write strobe.
+* A gated register that has a reset has the reset in its gate enable, so the reset values load (the tap defaults among them).
+
+The phase path stages run in every slot. Each beat's three boundary phases are computed in its own slot, so a bubble never
+leaves a beat with a stale neighbour.
+
+Scan
+----
+
+The design has full scan with the kit's scan flops. The RTL carries the ports (``scan_in`` and ``scan_out``, 16 chains, outputs
+tied low), and the flow swaps every flop for its scan twin after the floorplan and stitches the chains by location after global
+placement, with at most 1,000 flops a chain (about 400 planned). The SRAMs are not scanned. ``scan_en`` gets its own buffer tree.
+In scan shift mode ``scan_mode`` selects ``scan_clk`` and ``scan_en`` opens every clock gate.
