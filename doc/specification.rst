@@ -27,7 +27,7 @@ cycles, two under the limit of 24.
      - input register: every input, ``rst_n`` included
      - input register
    * - R2
-     - conjugate products of pilots A and B; PRBS state advanced in cycle ``t + 1``
+     - conjugate products of pilots A and B, folded into the right half-plane; PRBS state advanced in cycle ``t + 1``
      - command executed in cycle ``t + 1``; the reply replaces a packet's data
    * - R3 to R6
      - angle, three CORDIC iterations a stage; R6 holds ``pA`` and ``pB``
@@ -42,16 +42,17 @@ cycles, two under the limit of 24.
      - spacing-7 differences, then ``s7`` squares; the accumulators add in cycle ``t + 10``
      -
    * - R11, R12
-     - block-end snapshot, then ``D``; ``VARIANCE`` and the row are set in cycle ``t + 12``
+     - ``D`` at the block end, then ``D`` halved and limited to 32 bits; ``VARIANCE`` and the row are set in cycle ``t + 12``
      -
    * - R13
-     - lookahead ends; the smoother reads the window, the row and the taps in cycle ``t + 13``
+     - the window is read in cycle ``t + 12`` (the beat entering in that cycle is formed from ``U`` and its increments) and
+       R13 holds ``R`` and the relative phases; the row and the taps are read in cycle ``t + 13``
      -
    * - R14, R15
-     - smoother: products, then the three boundary phases
+     - smoother: the 24 products, then the three boundary phases
      -
    * - R16
-     - interpolation to the group phases
+     - interpolation to the group phases, held as the 8-bit table index of each group
      -
    * - R17
      - cos and sin of each group
