@@ -1,0 +1,100 @@
+export DESIGN_NAME     = cpe_slice
+export DESIGN_NICKNAME = cpe_slice
+export PLATFORM        = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow
+export PLATFORM_DIR  = $(PROJECT_ROOT)/build/platform/asap7_m7
+export WORK_HOME    ?= $(PROJECT_ROOT)/build/flow
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, so the flow only reads it.
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/cpe_slice.v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/cpe_slice.sdc
+export ASAP7_USE_VT        = RVT LVT
+export CORNER              = WC
+
+# LIBRARIES AND CORNERS
+
+export SRAM_MASTER     = fakeregfile_32x46
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+export SRAM_LIB_FILE   = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
+export ADDITIONAL_LIBS = $(SRAM_LIB_FILE)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The register file has a typical view only, and it is read last in each corner because its units are ns and pF.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB_FILE)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB_FILE)
+
+# The platform assigns its own list after this file is read, so the list is held with override. Every flop is a
+# DFFHQN until the scan swap and an SDFH after it, so the other sequential cells stay out, and clock gates come
+# from the RTL alone.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* \
+                                 DHL*_ASAP7* DLL*_ASAP7* SDFL*_ASAP7* ICG*_ASAP7*
+
+# FLOORPLAN
+# Until the outline is frozen, DIE_AREA and CORE_AREA are left unset and outline.tcl sizes the die from the
+# synthesized area. At freeze they are written here and the script only reports.
+
+export CORE_UTILIZATION_TARGET = 53
+export CORE_ASPECT_RATIO       = 0.75
+export CORE_MARGIN             = 1.08
+export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/floorplan.tcl
+export IO_CONSTRAINTS          = $(FLOW_SCRIPTS)/pins.tcl
+
+export PIN_EDGE_LAYERS = M4 M6
+export PIN_SOUTH_LAYER = M5
+export IO_PLACER_H     = $(PIN_EDGE_LAYERS)
+export IO_PLACER_V     = $(PIN_SOUTH_LAYER)
+
+# MACROS AND SCAN SWAP
+
+export PRE_MACRO_PLACE_TCL    = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL   = $(FLOW_SCRIPTS)/macro_registers.tcl
+export MACRO_CHANNEL          = 5.4
+export MACRO_EAST_STRIP       = 15.12
+export MACRO_REGISTER_DENSITY = 0.5
+export MACRO_PLACE_HALO       = 2.7 1.08
+export MACRO_ROWS_HALO_X      = 2.7
+export MACRO_ROWS_HALO_Y      = 1.08
+
+# POWER GRID
+# The M7 pitch is sized from the measured static drop, against the vertical tracks that the bus bend needs.
+
+export PDN_TCL         = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL    = $(FLOW_SCRIPTS)/floorplan_check.tcl
+export PDN_M5_PITCH    = 5.4
+export PDN_M6_PITCH    = 5.4
+export PDN_M7_PITCH    = 12.0
+export PDN_M7_WIDTH    = 0.544
+
+# ROUTING LAYERS
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# SCAN
+# Chains are stitched by location after a first placement, and scan_en gets a buffer tree of its own.
+
+export SCAN_CHAINS                   = 16
+export SCAN_CHAIN_LIMIT              = 1000
+export SCAN_ENABLE_FANOUT            = 24
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# PLACEMENT
+
+export GPL_TIMING_DRIVEN                 = 1
+export GPL_ROUTABILITY_DRIVEN            = 1
+export PLACE_DENSITY_LB_ADDON            = 0.10
+export TNS_END_PERCENT                   = 100
+export POST_DETAIL_PLACE_TCL             = $(FLOW_SCRIPTS)/placed.tcl
+
+# Registers that close one-cycle loops (the unwrap register and the two variance accumulators), each reported on
+# its own after placement.
+export LOOP_REGISTERS = u_phase_path.u_unwrap.unwrapped* u_phase_path.u_variance.accumulator1* \
+                        u_phase_path.u_variance.accumulator7*

@@ -1,0 +1,53 @@
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
+
+# NOTCH
+# The north-east quarter of the die belongs to the frequency-offset estimator. Rows stop one core margin short
+# of it, as they do at the die edge.
+
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set row_end_x [expr {$notch_x - $margin}]
+set row_end_y [expr {$notch_y - $margin}]
+set notch [list [expr {$notch_x / double($dbu)}] [expr {$notch_y / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+puts "floorplan: notch $notch um"
+
+# ROWS
+
+set removed 0
+set shortened 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $row_end_y || [$box xMax] <= $row_end_x} {
+    continue
+  }
+  lassign [$row getOrigin] x y
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set sites [expr {($row_end_x - $x) / $spacing}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient $direction $sites $spacing
+    incr shortened
+  } else {
+    incr removed
+  }
+}
+puts "floorplan: $shortened rows end at the notch, $removed removed"
+
+# BLOCKAGES
+# The notch is closed to cells and to every metal and cut layer, so that no wire, via, pin or strap enters it.
+
+create_blockage -region $notch
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    create_obstruction -region $notch -layer [$layer getName]
+  }
+}

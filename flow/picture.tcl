@@ -1,0 +1,27 @@
+# LAYOUT PICTURE
+# Run in the GUI build of openroad, offscreen, with DEF_FILE, IMAGE_FILE and IMAGE_WIDTH set.
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
+  read_lef $lef
+}
+read_lef $platform/lef/$::env(SRAM_MASTER).lef
+read_def $::env(DEF_FILE)
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/M7" visible true
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Shape Types/Pins" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Blockages/*" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+# Offscreen the view has no size of its own, so the die is given as the area.
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+exit
