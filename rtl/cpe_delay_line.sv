@@ -1,6 +1,6 @@
 // Delay line that holds the data lanes in SRAM and carries the pilot lanes and control in flops.
 module cpe_delay_line #(
-  parameter int LANES = 32
+  parameter int LANES = 36
 ) (
   input  logic                clk,
   input  logic                rst,

@@ -1,6 +1,6 @@
 // Input register of the slice, with the ready term and the internal reset.
 module cpe_input_stage #(
-  parameter int LANES = 32
+  parameter int LANES = 36
 ) (
   input  logic                clk,
   input  logic                scan_en,

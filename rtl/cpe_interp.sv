@@ -1,6 +1,6 @@
 // Linear interpolation of the boundary phases to the centre of each lane group.
 module cpe_interp #(
-  parameter int LANES = 32
+  parameter int LANES = 36
 ) (
   input  logic                              clk,
   input  logic [2:0][15:0]                  r15_boundary,  // phi[0] to phi[2], plus 8

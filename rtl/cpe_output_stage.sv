@@ -1,6 +1,6 @@
 // Output register of the slice, with the bypass that carries packet replies past the rotators.
 module cpe_output_stage #(
-  parameter int LANES = 32
+  parameter int LANES = 36
 ) (
   input  logic                clk,
   input  logic                rst,

@@ -1,6 +1,6 @@
 // Command decode, register map, status counters and reply of the in-band packets.
 module cpe_packet #(
-  parameter int LANES = 32
+  parameter int LANES = 36
 ) (
   input  logic                clk,
   input  logic                rst,

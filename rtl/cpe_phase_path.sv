@@ -1,6 +1,6 @@
 // Carrier phase path from the two pilots of each beat to the cosine and sine of every lane group.
 module cpe_phase_path #(
-  parameter int LANES = 32
+  parameter int LANES = 36
 ) (
   input  logic                               clk,
   input  logic                               rst,

@@ -1,6 +1,6 @@
 // Pilot-aided carrier phase recovery slice for one polarization.
 module cpe_slice #(
-  parameter int LANES = 32,
+  parameter int LANES = 36,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   clk,

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module cpe_slice_tb #(
-  parameter int LANES = 32
+  parameter int LANES = 36
 );
 
   localparam int WIDTH = 12 * LANES;

@@ -801,7 +801,7 @@ def main():
         if name in LANE_RUNS:
             good &= build(name, lanes_short, LANE_RUNS[name], arguments.check)
         elif name in RUNS:
-            good &= build(name, RUNS[name], 32, arguments.check)
+            good &= build(name, RUNS[name], 36, arguments.check)
         else:
             print(f"unknown run {name}", file=sys.stderr)
             good = False
