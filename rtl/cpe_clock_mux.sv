@@ -6,7 +6,22 @@ module cpe_clock_mux (
   output logic core_clk
 );
 
-  // A plain select is enough here because scan_mode never changes within a mode and the kit has no clock multiplexer cell.
-  assign core_clk = scan_mode ? scan_clk : clk;
+  logic functional_mode;
+
+  // Kit cells keep the select a plain AND-OR that case analysis on scan_mode cuts cleanly. Synthesis
+  // otherwise folded it into a consensus gate with scan_clk on two pins, which left a clock gating check
+  // on scan_clk in functional mode. scan_mode never changes within a mode, so no glitch protection.
+  INVx2_ASAP7_75t_R u_select_inverter (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_select (
+    .A1 (clk),
+    .A2 (functional_mode),
+    .B1 (scan_clk),
+    .B2 (scan_mode),
+    .Y  (core_clk)
+  );
 
 endmodule

@@ -23,7 +23,9 @@ VERILOG
     echo "+incdir+rtl"
     ls rtl/*.sv
     echo tb/macros/fakeregfile_32x46.sv
-    echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    for model in SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020; do
+      echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_$model.v"
+    done
     echo tb/cpe_slice_tb.sv
     echo "$wrapper"
   } > "$file_list"
