@@ -56,6 +56,9 @@ read_sdc -read_dir /opt/signoff $root/constraints/cpe_slice.sdc
 # The RTL instantiates every clock gate, and none is to be merged or removed.
 set_dont_touch [get_cells -hierarchical *.u_cell]
 
+# The root clock select is two kit cells that must reach the layout as written.
+set_dont_touch [get_cells -hierarchical *u_clock_mux.u_select*]
+
 # BUILD
 
 file mkdir $out
