@@ -47,7 +47,7 @@ include $(ROOT)/tools/tools.mk
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cpe_slice/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/cpe_slice/base
-FLOW_INPUTS := $(ROOT)/flow/config.mk $(wildcard $(ROOT)/flow/*.tcl) $(ROOT)/constraints/cpe_slice.sdc
+FLOW_INPUTS := $(ROOT)/flow/config.mk $(filter-out %/picture.tcl,$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/cpe_slice.sdc
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
 .PHONY: place check-floorplan place-early place-picture
@@ -71,3 +71,24 @@ place-picture: $(FLOW_REPORTS)/cpe_slice_placed.png
 $(FLOW_REPORTS)/cpe_slice_placed.png: $(PLACED_DEF)
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/picture.tcl
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Each step fails the target on its own failure.
+
+.PHONY: ci ci-model ci-function ci-lanes ci-four-state
+
+ci: ci-model ci-function ci-lanes ci-four-state ci-flow
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/cpe_coefficients.py --check
+	python3 tests/gen_cases.py --check
+
+ci-function:
+	signoff run signoff/cpe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-lanes:
+	bash tests/run_lanes.sh
+
+ci-four-state:
+	bash tests/four_state.sh

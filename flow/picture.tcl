@@ -12,6 +12,8 @@ read_def $::env(DEF_FILE)
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/M1" visible true
+gui::set_display_controls "Layers/M4" visible true
 gui::set_display_controls "Layers/M7" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
@@ -20,6 +22,7 @@ gui::set_display_controls "Shape Types/Routing/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible true
 # Offscreen the view has no size of its own, so the die is given as the area.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
