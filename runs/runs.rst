@@ -17,7 +17,7 @@ estimated from placement, so every figure here is an estimate. SRAM paths rest o
      - Hold WNS (ps)
      - Overflow
      - DRC
-     - Cell area (um2)
+     - Area (um2)
      - Record
    * - synthesis trial
      - ``cfa150b``
@@ -28,7 +28,7 @@ estimated from placement, so every figure here is an estimate. SRAM paths rest o
      - not timed
      - n/a
      - n/a
-     - 6,470, 6,668, 7,141
+     - 6,470, 6,668, 7,141 (cells and SRAMs)
      - synthesis_trial
    * - place-32
      - ``cfa150b``
@@ -39,7 +39,7 @@ estimated from placement, so every figure here is an estimate. SRAM paths rest o
      - -467 (no repair)
      - not routed
      - not routed
-     - 7,733
+     - not recorded
      - trial_placement
    * - place-36
      - ``1902acc``
@@ -50,5 +50,5 @@ estimated from placement, so every figure here is an estimate. SRAM paths rest o
      - -6.4 (no repair)
      - not routed
      - not routed
-     - 8,189
+     - 8,189 (cells, taps and SRAMs)
      - trial_placement
