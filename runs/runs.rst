@@ -28,7 +28,7 @@ estimated from placement, so every figure here is an estimate. SRAM paths rest o
      - not timed
      - n/a
      - n/a
-     - 6,470, 6,668, 7,141 (cells and SRAMs)
+     - 6,470, 6,668, 7,141 (as synthesis reports it)
      - synthesis_trial
    * - place-32
      - ``cfa150b``
