@@ -177,3 +177,71 @@ The design has full scan with the kit's scan flops. The RTL carries the ports (`
 tied low), and the flow swaps every flop for its scan twin after the floorplan and stitches the chains by location after global
 placement, with at most 1,000 flops a chain (about 400 planned). The SRAMs are not scanned. ``scan_en`` gets its own buffer tree.
 In scan shift mode ``scan_mode`` selects ``scan_clk`` and ``scan_en`` opens every clock gate.
+
+Floorplan
+---------
+
+The outline is a rectangle W x H (H = 0.75 W) with its north-east quarter (x > W/2, y > H/2) left to the chip's
+frequency-offset estimator. No row, cell, wire, via, pin or strap lies in that notch. Utilization is measured over the
+L-shaped core, one margin (1.08 um) inside the die and outside the notch.
+
+* The core area is (cell area + SRAM area) / 0.53, with every flop counted as the scan flop that replaces it. With
+  ``m`` the margin, the L has the area (W - 2m)(H - 2m) - WH/4, which is solved for W and rounded up to two sites.
+* At ``LANES = 36`` (run place-36) the cells take 6,938 um2 and the nine SRAMs 919 um2, so the L needs
+  (6,938 + 919) / 0.53 = 14,825 um2. Rounding to the site grid gives a die of 165.780 x 124.740 um and an L of
+  14,887 um2, 52.8% full at the start (the floorplan check, which counts the netlist after the scan swap, reads
+  52.88%). The plan's first estimate, 152 x 114 um, assumed 6,000 um2 of cells.
+* The outline is sized from the measured area until RTL freeze, when W, H and the notch are written into the
+  floorplan script.
+
+Placement follows the data flow from west to east:
+
+* ``in_*`` pins are on the west edge, lane 0 at the south end, in lane order over the full height, with ``rst_n``
+  next to ``in_ready``. ``out_*`` pins are on the east edge below the notch, lane 0 at the south end, in the same
+  order. ``clk`` and ``scan_*`` are on the south edge.
+* The input registers lie in a west strip, in lane order.
+* The phase path (pilot extraction, unwrap, window, variance, smoother, table and packet unit) lies in the west half,
+  centred on the height of lane ``LANES/2`` and spread over its whole height, so the north-west quarter carries its
+  share.
+* The SRAMs stand in two lane-ordered columns on the east side of the west half, with channels of at least 5 um
+  (5.42 um at place-36). The west column faces its pins west and the east column east, each toward its logic, with
+  the write and read registers beside the pins.
+* The rotators lie in the south-east quarter in lane order, with the output registers along the east edge. Those
+  that do not fit spill west along the south edge, not north.
+* Every quarter starts within 10% of the mean density of the three occupied quarters (1.8% at place-36).
+
+Metal stack and power grid
+--------------------------
+
+The product drops M8 and M9. A build script copies the kit's platform under ``build/`` and removes M8, M9, V7, V8 and
+V9 from its technology LEF and its layer tables, and nothing else. Signals route on M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails
+     - 0.018
+     - one row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 12 (placeholder)
+
+The M7 straps are the block's power pins, and supply enters through them over their whole length. Every strap stops
+at the notch. The M5 pitch stays under the SRAM width, so both nets cross every macro and reach its M4 supply bars.
+The M6 to M7 vias use a cut pitch of 78 nm, since the generated arrays otherwise break the V6 spacing rule. The M7
+pitch trades the 3% static drop limit (at the typical corner with 3 mW per SRAM) against the vertical tracks that
+the bus bend needs, and is sized from the measured drop once the layout is routed.
