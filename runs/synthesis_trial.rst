@@ -84,8 +84,9 @@ Counts include the SRAM macros. Vt shares are of all instances.
 
 Each lane adds about 650 instances over a base of about 22,000 that does not scale with the lane count. No
 lane count in the accepted range reaches 50,000: ``LANES = 36`` comes nearest, 4,229 short (8.5%), and 50,000
-would need about 43 lanes. Scan swaps flops one for one, so it does not change the count. The choice is for the
-plan.
+would need about 43 lanes. Scan swaps flops one for one, so it does not change the count. We set ``LANES = 36``
+(commit ``349a9d2``). No logic is added to reach the planned size, so the block stays about 8% under it. The
+netlist at 36 lanes after the clock-select change (``1902acc``) holds 45,846 instances.
 
 The estimated slack includes the buffering, wires and clock tree that layout will add. The slack before repair
 takes ideal clocks, wires by fan-out and no buffers on wide nets, so it shows where repair must work, not a miss.
