@@ -11,6 +11,9 @@ CUT_LAYERS = ["V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 MIN_CHANNEL_UM = 5.0
 DENSITY_SPREAD = 0.10
 
+# The routed layout fills every gap with fillers and decaps, so both stay out of the area figures.
+FILL_CELLS = ("FILLER", "DECAP")
+
 
 class Report:
     def __init__(self):
@@ -66,6 +69,28 @@ def read_lef(paths):
     return masters, layers
 
 
+def read_technology(path):
+    widths = {}
+    vias = {}
+    layer = via = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2 and via is None:
+            layer = words[1]
+        elif words[0] == "WIDTH" and layer and layer not in widths:
+            widths[layer] = float(words[1])
+        elif words[0] == "VIA" and len(words) >= 2:
+            via = words[1]
+            vias[via] = set()
+        elif words[0] == "LAYER" and via:
+            vias[via].add(words[1])
+        elif words[0] == "END" and len(words) > 1 and words[1] in (layer, via):
+            layer = via = None
+    return widths, vias
+
+
 # DEF
 
 def statements(text, section):
@@ -75,7 +100,7 @@ def statements(text, section):
     return [s.strip() for s in match.group(1).split(";") if s.strip()]
 
 
-def read_def(path):
+def read_def(path, tech_vias=None):
     text = open(path).read()
     design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -150,12 +175,63 @@ def read_def(path):
 
     design["nets"] = {}
     design["net_layers"] = set()
+    design["wires"] = []
+    design["net_vias"] = []
     for statement in statements(text, "NETS"):
         name = statement.split()[1]
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
             design["net_layers"].add(layer)
+        if re.search(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", statement):
+            read_wiring(name, statement, design, tech_vias or {})
+    design["routed"] = bool(design["wires"] or design["net_vias"])
     return design
+
+
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+# Regular wiring as (net, layer, centre line) and vias as (net, via, x, y). After a via the path goes on in the
+# via's other metal, which is why the vias' layers are needed here.
+def read_wiring(net, statement, design, tech_vias):
+    wiring = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", statement, maxsplit=1)[1]
+    wiring = re.split(r"\+ [A-Z]", wiring)[0]
+    for path in re.split(r"\bNEW\b", wiring):
+        tokens = re.findall(r"[()]|[^\s()]+", path)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        last = None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "TAPER":
+                index += 1
+            elif token in ("TAPERRULE", "STYLE", "MASK", "SHAPE"):
+                index += 2
+            elif token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                if last is not None:
+                    design["wires"].append((net, layer, (min(last[0], x), min(last[1], y),
+                                                         max(last[0], x), max(last[1], y))))
+                last = (x, y)
+                index = end + 1
+            elif token == "RECT":
+                a, b, c, d = (int(value) for value in tokens[index + 2:index + 6])
+                design["wires"].append((net, layer, (last[0] + a, last[1] + b, last[0] + c, last[1] + d)))
+                index += 7
+            elif token == "VIRTUAL":
+                last = (int(tokens[index + 2]), int(tokens[index + 3]))
+                index += 5
+            else:
+                design["net_vias"].append((net, token, last[0], last[1]))
+                layers = design["vias"].get(token) or tech_vias.get(token, ())
+                others = [other for other in layers if other in ROUTING_LAYERS and other != layer]
+                layer = others[0] if len(others) == 1 else f"after {token}"
+                index += 2 if index + 1 < len(tokens) and tokens[index + 1] in ORIENTATIONS else 1
 
 
 # GEOMETRY
@@ -197,6 +273,8 @@ def check_utilization(report, design, floorplan, masters, settings):
                 continue
             if not taps and master.startswith("TAPCELL"):
                 continue
+            if master.startswith(FILL_CELLS):
+                continue
             size = masters[master]["size"]
             total += size[0] * size[1]
         return total
@@ -210,7 +288,7 @@ def check_utilization(report, design, floorplan, masters, settings):
     report.figure("placed utilization (taps and repair included)", f"{placed:.2f}%", placed < 100)
 
 
-def check_notch(report, design, masters):
+def check_notch(report, design, masters, widths):
     units = design["units"]
     x0, y0, x1, y1 = design["die"]
     notch = ((x0 + x1) / 2, (y0 + y1) / 2, x1, y1)
@@ -226,6 +304,16 @@ def check_notch(report, design, masters):
     vias = [via for via in design["special_vias"] if overlaps_notch((via[2], via[3], via[2], via[3]), notch)]
     report.figure("supply wires and vias in the notch", len(straps) + len(vias), not straps and not vias)
     report.figure("signal wiring layers", sorted(design["net_layers"]) or "none (unrouted)")
+    if design["routed"]:
+        # Regular wires spread half the layer's width to each side and past each end point.
+        inside = set()
+        for net, layer, box in design["wires"]:
+            half = round(widths.get(layer, 0.0) * units / 2)
+            if overlaps_notch((box[0] - half, box[1] - half, box[2] + half, box[3] + half), notch):
+                inside.add(net)
+        inside.update(via[0] for via in design["net_vias"]
+                      if overlaps_notch((via[2], via[3], via[2], via[3]), notch))
+        report.figure("signal nets with wires or vias in the notch", sorted(inside)[:4] or 0, not inside)
 
 
 def check_pins(report, design):
@@ -399,7 +487,7 @@ def check_chains(report, design, masters, settings):
     report.figure("registers without scan", len(unscanned), not unscanned)
 
 
-def check_layers(report, design, settings, tech_layers):
+def check_layers(report, design, settings, tech_layers, tech_vias):
     top = settings["MAX_ROUTING_LAYER"]
     bottom = settings["MIN_ROUTING_LAYER"]
     allowed = ROUTING_LAYERS[:ROUTING_LAYERS.index(top) + 1] + CUT_LAYERS[:ROUTING_LAYERS.index(top) + 1]
@@ -410,6 +498,17 @@ def check_layers(report, design, settings, tech_layers):
     used |= {shape[1] for shape in design["special_shapes"]}
     for via in design["special_vias"]:
         used |= set(design["vias"].get(via[1], ()))
+    used |= {wire[1] for wire in design["wires"]}
+    unknown = set()
+    for via in {via[1] for via in design["net_vias"]}:
+        layers = design["vias"].get(via) or tech_vias.get(via)
+        if layers:
+            used |= set(layers)
+        else:
+            unknown.add(via)
+    if design["routed"]:
+        report.figure("signal vias defined in neither the DEF nor the technology LEF", sorted(unknown)[:4] or 0,
+                      not unknown)
     above = sorted(layer for layer in used if layer not in allowed)
     report.figure("shapes above M7", above or 0, not above)
 
@@ -434,6 +533,8 @@ def check_density(report, design, masters):
             master = component[0]
             if master not in masters or masters[master].get("block") or component[1] is None:
                 continue
+            if master.startswith(FILL_CELLS):
+                continue
             box = component_box(component, masters, units)
             centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
             if left <= centre_x < right and bottom <= centre_y < top:
@@ -451,12 +552,12 @@ def check_density(report, design, masters):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan "
-                                     "and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a placed or routed DEF and the flow's settings to the "
+                                     "floorplan and scan targets.")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--platform", required=True, help="derived platform folder")
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
-    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("def_file", help="placed or routed DEF")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -464,17 +565,23 @@ def main():
     lefs.append(os.path.join(args.platform, "lef", f"{settings['SRAM_MASTER']}.lef"))
     masters, _ = read_lef(lefs)
     masters[settings["SRAM_MASTER"]]["block"] = True
-    _, tech_layers = read_lef([os.path.join(args.platform, "lef", "asap7_tech_1x_201209.lef")])
+    technology = os.path.join(args.platform, "lef", "asap7_tech_1x_201209.lef")
+    _, tech_layers = read_lef([technology])
+    widths, tech_vias = read_technology(technology)
 
-    design = read_def(args.def_file)
-    floorplan = read_def(args.floorplan) if args.floorplan else None
+    try:
+        design = read_def(args.def_file, tech_vias)
+        floorplan = read_def(args.floorplan) if args.floorplan else None
+    except OSError as error:
+        print(f"FAIL DEF not read: {error}")
+        return 2
     report = Report()
     check_utilization(report, design, floorplan, masters, settings)
-    check_notch(report, design, masters)
+    check_notch(report, design, masters, widths)
     check_pins(report, design)
     check_macros(report, design, masters, settings)
     check_chains(report, design, masters, settings)
-    check_layers(report, design, settings, tech_layers)
+    check_layers(report, design, settings, tech_layers, tech_vias)
     check_density(report, design, masters)
     print(f"{report.misses} misses")
     return 1 if report.misses else 0
