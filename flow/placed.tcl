@@ -7,18 +7,45 @@ repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 estimate_parasitics -placement
 
-global_connect
-write_def $::env(RESULTS_DIR)/3_place.def
+# CONSTRAINTS
+# Any gap that check_setup reports (unconstrained endpoints, unclocked registers, loops) stops the flow.
 
-# CONSTRAINTS AND LEGALITY
-# Any gap that check_setup reports (unconstrained endpoints, unclocked registers, loops) stops the flow, as does an
-# illegal placement.
-
-with_output_to_variable gaps {check_setup}
+with_output_to_variable gaps {check_setup -verbose}
 if {[string trim $gaps] ne ""} {
   error "placed: check_setup reports\n$gaps"
 }
-check_placement
+
+# LEGALITY
+
+check_placement -verbose
+
+# SUPPLY
+# Repair adds cells, so every supply pin is checked again. The grid check finds cells that no rail reaches, but
+# not a supply pin that is on no net at all.
+
+set block [ord::get_db_block]
+global_connect
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected] > 0} {
+  error "placed: [llength $unconnected] supply pins on no supply net: [join [lrange $unconnected 0 4] {, }]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/3_place.v
 
 # TIMING AFTER PLACEMENT
 # Setup at the slow corner on estimated wires and ideal clocks, with the loop registers on their own.
@@ -34,7 +61,6 @@ report_design_area > $report
 
 # The stock figure counts the whole rectangle, so the L-shaped core (the core less its north-east quarter,
 # inset like the die edge) is given too.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set margin [expr {[$core xMin] - [$die xMin]}]
