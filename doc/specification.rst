@@ -209,6 +209,8 @@ Placement follows the data flow from west to east:
 * The rotators lie in the south-east quarter in lane order, with the output registers along the east edge. Those
   that do not fit spill west along the south edge, not north.
 * Every quarter starts within 10% of the mean density of the three occupied quarters (1.8% at place-36).
+* Soft placement blockages 3 um wide run along the west and south edges of the notch. The upper lanes turn east
+  there, and the blockages keep those tracks free of cell pins.
 
 Metal stack and power grid
 --------------------------

@@ -15,6 +15,12 @@ export SDC_FILE            = $(PROJECT_ROOT)/constraints/cpe_slice.sdc
 export ASAP7_USE_VT        = RVT LVT
 export CORNER              = WC
 
+# CONSTRAINTS
+# The SDC selects its mode from SIGNOFF_MODE and defaults to func, the mode that the flow times.
+
+export SDC_MODES      = func shift
+export PRE_SYNTH_TCL  = $(FLOW_SCRIPTS)/constraints.tcl
+
 # LIBRARIES AND CORNERS
 
 export SRAM_MASTER     = fakeregfile_32x46
@@ -41,6 +47,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_
 export CORE_UTILIZATION_TARGET = 53
 export CORE_ASPECT_RATIO       = 0.75
 export CORE_MARGIN             = 1.08
+export NOTCH_CHANNEL           = 3.0
 export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/floorplan.tcl
 export IO_CONSTRAINTS          = $(FLOW_SCRIPTS)/pins.tcl
@@ -55,6 +62,7 @@ export IO_PLACER_V     = $(PIN_SOUTH_LAYER)
 export PRE_MACRO_PLACE_TCL    = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL    = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL   = $(FLOW_SCRIPTS)/macro_registers.tcl
+export PRE_TAPCELL_TCL        = $(FLOW_SCRIPTS)/macro_check.tcl
 export MACRO_CHANNEL          = 5.4
 export MACRO_EAST_STRIP       = 15.12
 export MACRO_REGISTER_DENSITY = 0.5
@@ -98,3 +106,27 @@ export POST_DETAIL_PLACE_TCL             = $(FLOW_SCRIPTS)/placed.tcl
 # its own after placement.
 export LOOP_REGISTERS = u_phase_path.u_unwrap.unwrapped* u_phase_path.u_variance.accumulator1* \
                         u_phase_path.u_variance.accumulator7*
+
+# CLOCK TREE
+# The tree is built of BUFx12 with its wires estimated on M5. The SRAMs are off the tree while it is built and are
+# joined to it afterwards SRAM_CLOCK_LEAD (ps) ahead of their launching registers. Timing repair runs in the
+# post-tree hook, once the SDC has been read again on the built tree, and the SDC goes there under a name of its
+# own because the stock step clears SDC_FILE.
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export CLOCK_WIRE_LAYER       = M5
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_tree_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC            = $(SDC_FILE)
+export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_R
+export SRAM_CLOCK_LEAD        = 25
+export HOLD_SLACK_MARGIN      = 5
+
+# The stock metrics time every path from the clock port, which never ends where scan_mode selects the clock ahead
+# of the reference pin of the port delays. The hooks write their own timing reports instead.
+export SKIP_REPORT_METRICS    = 1
+
+# ROUTING
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_routed.tcl

@@ -51,3 +51,17 @@ foreach layer [$tech getLayers] {
     create_obstruction -region $notch -layer [$layer getName]
   }
 }
+
+# BEND CHANNEL
+# The upper lanes come down the west edge of the notch and turn east along its south edge, where the first global
+# route ran short of horizontal tracks. Soft blockages NOTCH_CHANNEL wide along both edges keep global placement
+# off them and leave the tracks to the bend. Legalization and repair may still use those rows.
+
+set channel [expr {round($::env(NOTCH_CHANNEL) * $dbu)}]
+set core [$block getCoreArea]
+set west_edge [list [expr {$row_end_x - $channel}] $row_end_y $row_end_x [$core yMax]]
+set south_edge [list [expr {$row_end_x - $channel}] [expr {$row_end_y - $channel}] [$core xMax] $row_end_y]
+foreach box [list $west_edge $south_edge] {
+  create_blockage -region [lmap value $box {expr {$value / double($dbu)}}] -soft
+}
+puts "floorplan: soft blockages $::env(NOTCH_CHANNEL) um wide along the notch"

@@ -3,7 +3,9 @@ Runs
 
 One row for each layout run that decided something. Slack is at SS (0.63 V, 100 C) with the 941 ps clock, 28 ps of
 setup uncertainty and 5% derates, and hold at FF. Until the clock tree exists, clocks are ideal and wires are
-estimated from placement, so every figure here is an estimate. SRAM paths rest on the macro's typical view.
+estimated from placement, so every figure here is an estimate. Routed runs give sign-off's slack on extracted
+parasitics, over both modes. Overflow is that of the first global route, and DRC the router's violation count. SRAM
+paths rest on the macro's typical view.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +54,58 @@ estimated from placement, so every figure here is an estimate. SRAM paths rest o
      - not routed
      - 8,189 (cells, taps and SRAMs)
      - trial_placement
+   * - route-1
+     - ``1902acc``
+     - 36
+     - GDS
+     - +26.3
+     - 0
+     - +6.6
+     - 4 tracks on 4 edges
+     - 0
+     - not kept
+     - route_first
+   * - route-bend
+     - ``1902acc``
+     - 36
+     - GDS
+     - +24.3
+     - 0
+     - -29.1 (scan shift, SS)
+     - 0
+     - 0
+     - 8,538 (cells, taps and SRAMs)
+     - route_first
+   * - route-2
+     - ``1902acc``
+     - 36
+     - GDS
+     - +30.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,598 (cells, taps and SRAMs)
+     - route_first
+   * - route-3
+     - ``1902acc``
+     - 36
+     - GDS
+     - +25.7
+     - 0
+     - +6.8
+     - 3 tracks on 3 edges
+     - 0
+     - 8,548 (cells, taps and SRAMs)
+     - route_first
+   * - route-skew
+     - ``1902acc``
+     - 36
+     - GDS
+     - +2.9 (flow estimate)
+     - 0
+     - +5.1 (flow estimate)
+     - 2 tracks on 2 edges
+     - 0
+     - 8,599 (cells, taps and SRAMs)
+     - route_first

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/cpe_slice.v"
-def = "build/flow/results/asap7/cpe_slice/base/6_final.def"
-gds = "build/flow/results/asap7/cpe_slice/base/6_final.gds"
+def = "build/route/results/asap7/cpe_slice/base/6_final.def"
+gds = "build/route/results/asap7/cpe_slice/base/6_final.gds"
 
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
