@@ -202,7 +202,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set y [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group])}]
     set leaf [expr {$start / $fanout}]
     set leaf_net [odb::dbNet_create $block "scan_en_leaf_${chain}_$leaf"]
-    lappend tree [place_buffer $leaf_master "scan_en_leaf_${chain}_$leaf" $x $y $trunk_net $leaf_net]
+    lappend tree [place_buffer $leaf_master "scan_en_leaf_buffer_${chain}_$leaf" $x $y $trunk_net $leaf_net]
     foreach member $group {
       [lindex $member 0] connect $leaf_net
     }
@@ -211,7 +211,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set x [expr {round([tcl::mathop::+ {*}$leaf_xs] / [llength $leaf_xs])}]
   set y [expr {round([tcl::mathop::+ {*}$leaf_ys] / [llength $leaf_ys])}]
-  lappend tree [place_buffer $trunk_master "scan_en_trunk_$chain" $x $y $scan_enable $trunk_net]
+  lappend tree [place_buffer $trunk_master "scan_en_trunk_buffer_$chain" $x $y $scan_enable $trunk_net]
 }
 foreach buffer $tree {
   $buffer setDoNotTouch 1
