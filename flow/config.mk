@@ -41,12 +41,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_
                                  DHL*_ASAP7* DLL*_ASAP7* SDFL*_ASAP7* ICG*_ASAP7*
 
 # FLOORPLAN
-# Until the outline is frozen, DIE_AREA and CORE_AREA are left unset and outline.tcl sizes the die from the
-# synthesized area. At freeze they are written here and the script only reports.
+# The outline was frozen with the RTL: outline.tcl sized it from the frozen netlist at 53% over the L-shaped core
+# (W = 165.780, H = 124.740, the notch x > 82.890 and y > 62.370), and now only reports the utilization.
 
 export CORE_UTILIZATION_TARGET = 53
 export CORE_ASPECT_RATIO       = 0.75
 export CORE_MARGIN             = 1.08
+export DIE_AREA                = 0 0 165.780 124.740
+export CORE_AREA               = 1.080 1.080 164.700 123.660
 export NOTCH_CHANNEL           = 3.0
 export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/floorplan.tcl

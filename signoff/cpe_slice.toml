@@ -43,3 +43,16 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [power]
 mode = "func"
 workload = "test=workload"
+
+# OUTLINE
+# Frozen with the RTL: the rectangle around the L-shaped core, sized at 53% starting utilization.
+
+[[goal]]
+figure = "die_width_um"
+min = 165.77
+max = 165.79
+
+[[goal]]
+figure = "die_height_um"
+min = 124.73
+max = 124.75
