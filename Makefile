@@ -83,7 +83,7 @@ ROUTE_REPORTS := $(ROUTE_WORK)/reports/asap7/cpe_slice/base
 FINAL_DEF = $(ROUTE_RESULTS)/6_final.def
 FINAL_GDS = $(ROUTE_RESULTS)/6_final.gds
 
-.PHONY: route route-timing route-congestion
+.PHONY: route route-timing route-congestion route-picture
 
 route: $(FINAL_GDS)
 
@@ -99,6 +99,13 @@ $(ROUTE_REPORTS)/cpe_slice_congestion.png: $(FINAL_GDS)
 	DEF_FILE=$(ROUTE_RESULTS)/5_1_grt.def IMAGE_FILE=$@ IMAGE_WIDTH=400 PLATFORM_DIR=$(PLATFORM_DIR) \
 		SRAM_MASTER=fakeregfile_32x46 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/congestion_picture.tcl
+
+# The routed layout, drawn like the placed one.
+route-picture: $(ROUTE_REPORTS)/cpe_slice_routed.png
+
+$(ROUTE_REPORTS)/cpe_slice_routed.png: $(FINAL_GDS)
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=600 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/picture.tcl
 
 # Setup, hold, limits and clocks of the routed layout, extracted afresh.
 route-timing: $(FINAL_GDS)
@@ -159,3 +166,15 @@ own-layout:
 
 own-scan-flush:
 	bash $(ROOT)/tests/scan_flush.sh $(SIGNOFF_NETLIST) $(BUILD)/scan_flush/final
+
+# SIGN-OFF
+# Rebuilds the routed layout from the checkout, then runs the sign-off command and the own checks. Both always run,
+# and the target fails if either fails. Misses that stand in signoff/pending leave the verdict open, not failed.
+
+.PHONY: signoff
+
+signoff: route
+	@status=0; \
+	cd $(ROOT) && signoff run signoff/cpe_slice.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
