@@ -191,8 +191,10 @@ L-shaped core, one margin (1.08 um) inside the die and outside the notch.
   (6,938 + 919) / 0.53 = 14,825 um2. Rounding to the site grid gives a die of 165.780 x 124.740 um and an L of
   14,887 um2, 52.8% full at the start (the floorplan check, which counts the netlist after the scan swap, reads
   52.88%). The plan's first estimate, 152 x 114 um, assumed 6,000 um2 of cells.
-* The outline is sized from the measured area until RTL freeze, when W, H and the notch are written into the
-  floorplan script.
+* The RTL was frozen at commit ``1902acc``, and the outline with it: W = 165.780 um, H = 124.740 um, the notch
+  x > 82.890 um and y > 62.370 um, and the core one margin inside the die (1.080 to 164.700 um by 1.080 to
+  123.660 um). The flow settings hold these figures, and sign-off holds the die to them. From the freeze on, an RTL
+  change needs a reason from a report, a review or a failing test.
 
 Placement follows the data flow from west to east:
 
