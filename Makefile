@@ -173,8 +173,11 @@ own-scan-flush:
 
 .PHONY: signoff
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff: route
 	@status=0; \
-	cd $(ROOT) && signoff run signoff/cpe_slice.toml || status=1; \
+	cd $(ROOT) && signoff run signoff/cpe_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

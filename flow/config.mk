@@ -81,6 +81,7 @@ export PDN_M5_PITCH    = 5.4
 export PDN_M6_PITCH    = 5.4
 export PDN_M7_PITCH    = 12.0
 export PDN_M7_WIDTH    = 0.544
+export PDN_SRAM_M5_PITCH = 1.08
 
 # ROUTING LAYERS
 
