@@ -3,8 +3,7 @@ Design review
 
 The plan of the slice was reviewed before any design work by reviewers who had only the requirements and the plan. They worked
 concrete cases through it and reported the faults below, each with the case that shows it. The plan was fixed before the RTL
-was written, and no requirement was eased. The last column names the test or run that covers each fix. Rows marked *open* have
-no result yet.
+was written, and no requirement was eased. The last column names the test or run that covers each fix.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +46,8 @@ no result yet.
      - The tap table's clock gate opens only on its write strobe. No packet arrives during reset, so the defaults never load,
        and a gate-level run from a random start smooths with random taps.
      - A gated register that has a reset has the reset in its gate enable.
-     - Four-state simulation after reset, and the sign-off gate-level runs from random and all-ones starts (open).
+     - Four-state simulation after reset, and the sign-off gate-level runs from random and all-ones starts (run
+       signoff-2).
    * - DR-6
      - serious
      - With the phase path gated by its own slot's valid bit, a beat before a bubble interpolates toward a stale phase of the
@@ -59,7 +59,8 @@ no result yet.
      - The variance estimate, the PRBS, the last pilot phase and the sticky flags were not reset. From all ones the variance
        picks the top row for about 130 beats, and a random PRBS gives wrong pilots until ``in_sof``.
      - Every register that holds state from one beat to the next is reset.
-     - Four-state simulation in which no control output is unknown after reset, and the gate-level runs from all ones (open).
+     - Four-state simulation in which no control output is unknown after reset, and the gate-level runs from all ones
+       (run signoff-2).
    * - DR-8
      - serious
      - ``rst_n`` falls in cycle j while a registered ``in_ready`` is still high, so a beat is accepted and then dropped with no
@@ -73,13 +74,14 @@ no result yet.
        The area sum was also wrong (13,055 um\ :sup:`2`, not 13,600).
      - The phase logic is centred on lane LANES/2 over the whole west half, rotators spill west and not north, and every
        quarter starts within 10% of the mean density. The outline was recomputed.
-     - Floorplan run record with the density of each quarter and the global-route congestion map (open).
+     - Floorplan run record with the density of each quarter (trial placement) and the global-route congestion map
+       (first routed layout).
    * - DR-10
      - moderate
      - The SRAM has a typical-only timing view, which sign-off derates by 10%, not 5%. Hold at FF needs about 58 ps at its
        inputs against about 37 ps of flop clock-to-output.
      - The budget states 10% on the SRAMs, SRAM figures are marked as estimates, and the macros are clocked about 25 ps early.
-     - The constraints, and setup and hold in both modes at SS and FF in sign-off (open).
+     - The constraints, and setup and hold in both modes at SS and FF in sign-off (run signoff-2).
    * - DR-11
      - moderate
      - An exponential variance average is a second loop, a four-operand add of about 28 bits (about 1,000 ps in RVT at SS).

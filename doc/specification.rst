@@ -242,10 +242,19 @@ V9 from its technology LEF and its layer tables, and nothing else. Signals route
    * - M7
      - vertical
      - 0.544
-     - 12 (placeholder)
+     - 12
+   * - M5 over each SRAM
+     - vertical
+     - 0.12
+     - 1.08
 
 The M7 straps are the block's power pins, and supply enters through them over their whole length. Every strap stops
-at the notch. The M5 pitch stays under the SRAM width, so both nets cross every macro and reach its M4 supply bars.
-The M6 to M7 vias use a cut pitch of 78 nm, since the generated arrays otherwise break the V6 spacing rule. The M7
-pitch trades the 3% static drop limit (at the typical corner with 3 mW per SRAM) against the vertical tracks that
-the bus bend needs, and is sized from the measured drop once the layout is routed.
+at the notch. The M6 to M7 vias use a cut pitch of 78 nm, since the generated arrays otherwise break the V6 spacing
+rule. The M7 pitch trades the 3% static drop limit (at the typical corner with 3 mW per SRAM) against the vertical
+tracks that the bus bend needs.
+
+The grid was sized from the measured drop. Each SRAM draws its current through M4 bars across its width. With only
+the core's M5 straps across the macros the drop reached 5.0% on VDD and 5.4% on VSS at the SRAMs, while the cells
+away from them dropped 2.1% at most. The macro grid therefore has its own M5 straps at 1.08 um over every SRAM, and
+the M7 pitch stays at 12 um. The figures of each run are in the run records. Note that the sign-off analysis adds
+the 3 mW to the power of the macro's own Liberty view, so it draws about 8.9 mW a macro.

@@ -109,3 +109,36 @@ paths rest on the macro's typical view.
      - 0
      - 8,599 (cells, taps and SRAMs)
      - route_first
+   * - signoff-1
+     - ``1902acc``
+     - 36
+     - full sign-off on route-3
+     - +25.7
+     - 0
+     - +6.8
+     - 3 tracks on 3 edges (first global route)
+     - 0 (DRC and router)
+     - 7,556 (cells, sign-off's count)
+     - signoff_first
+   * - signoff-2
+     - ``1902acc``
+     - 36
+     - full sign-off, outline frozen
+     - +25.7
+     - 0
+     - +6.8
+     - not recorded
+     - 0 (DRC and router)
+     - 7,556 (cells, sign-off's count)
+     - signoff_first
+   * - signoff-3
+     - ``1902acc``
+     - 36
+     - full sign-off by make signoff, macro grid straps
+     - +38.1
+     - 0
+     - +0.7
+     - 1 track on 1 edge (free tracks remain)
+     - 0 (DRC and router)
+     - 7,575 (cells, sign-off's count)
+     - signoff_first

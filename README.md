@@ -3,45 +3,54 @@
 `cpe_slice` is the pilot-aided carrier phase recovery slice of a 100G coherent-lite DSP (DP-QPSK near 31 GBd, two
 slices per chip, one per polarization). Every 941 ps cycle it takes a beat of 36 equalized symbols, estimates the
 carrier phase from two known pilots per beat with an 8-tap Wiener smoother whose taps follow the measured phase-noise
-variance, and derotates every symbol. It is built for ASAP7 with M8 and M9 removed, in a rectangle whose north-east
-quarter is left to the chip's frequency-offset estimator.
+variance, and derotates every symbol. It is built for ASAP7 with M8 and M9 removed, in a 165.780 x 124.740 um
+rectangle whose north-east quarter is left to the chip's frequency-offset estimator.
 
-![Placed trial, density](runs/cpe_slice_placed.png)
+**Not signed off.** The last full sign-off run (signoff-3) misses only the static IR drop limit on VSS; the misses
+stand in `signoff/pending`.
+
+![Routed layout, placement density](runs/route_layout.png)
 
 ## Targets
 
-Figures are from the runs named, on the RTL commit given. Slack before the clock tree is an estimate on ideal clocks;
-SRAM timing rests on the macro's typical view and is an estimate throughout.
+The RTL is frozen at `1902acc`. The layout figures come from run signoff-3, made by `make signoff` at commit
+`a5daa2a`; its main figures are in `runs/signoff.csv`. SRAM timing and power rest on the macro's typical view and
+are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Latency, input port to output port | at most 24 cycles | 22 | bench workload, `1902acc` |
-| Throughput | at least 30 symbols per cycle, one beat per cycle | 36 symbols, 1 beat per cycle | bench workload, `1902acc` |
-| Lanes | 30 to 36, nearest 50,000 instances | 36 (45,846 instances at synthesis) | synthesis, `1902acc` |
-| Setup at SS, 941 ps, placed | within 5% (no worse than -47 ps) | +50.1 ps, TNS 0 (ideal clocks) | place-36, `1902acc` |
-| Setup at SS, routed, extracted | 0 | not yet routed | |
-| Hold at FF | 0 | -6.4 ps at SRAM inputs, before the tree | place-36, `1902acc` |
-| Starting utilization over the L | 53% | 52.88% | place-36, `1902acc` |
-| Density of each quarter | within 10% of the mean | 1.8% | place-36, `1902acc` |
-| Scan chains | at most 1,000 flops | 16 chains of 457 to 458 | place-36, `1902acc` |
-| SLVT share | at most 28% | 0% (RVT and LVT only) | synthesis, `1902acc` |
-| Static IR drop | at most 3% per rail | not yet measured | |
-| No shape on M8, M9, V7, V8, V9 | none | none in the placed design | place-36, `1902acc` |
+| Latency, input port to output port | at most 24 cycles | 22 | bench workload |
+| Throughput | at least 30 symbols and one beat per cycle | 36 symbols, 1 beat per cycle | bench workload |
+| Lanes | 30 to 36, nearest 50,000 instances | 36 (45,837 instances at synthesis) | synthesis |
+| Setup at SS, both modes, extracted | 0 ps | +38.1 ps (functional, SS) | signoff-3 |
+| Hold at FF, both modes, extracted | 0 ps | +0.7 ps (scan shift), +2.3 ps (functional) | signoff-3 |
+| Port registers from the mean clock arrival | 30 ps | 20.4 ps | signoff-3 |
+| Static IR drop per rail (TT, 3 mW per SRAM) | 3% | VDD 2.70%, VSS 4.36% (missed) | signoff-3 |
+| SLVT share of instances | at most 28% | 0% | own check, signoff-3 layout |
+| Starting utilization over the L-shaped core | 53% | 52.88% | floorplan check, place-36 |
+| Density of each quarter | within 10% of the mean | within 5.0% (routed) | own check, signoff-3 layout |
+| Scan chains | at most 1,000 flops | 16 chains of 457 to 458 | own check |
+| No shape on M8, M9, V7, V8, V9 in the GDS | none | none | own check |
+| DRC, LVS, router markers | none | 0, 0, 0 | signoff-3 |
+| Coverage of lines and branches | 90% | 99.5%, 99.2% | CI |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI |
 
 ## Status
 
 Closed:
 - Specification, interface note, design review table and a bit-exact reference model.
-- The full RTL at 36 lanes, its testbench (ten runs, equal to the model in every cycle, in both simulators), the
-  short runs at 30 and 36 lanes, and a four-state reset check.
-- Constraints for the functional and scan-shift modes, the derived M1 to M7 platform, synthesis at SS with the real
-  clock, and a placed trial that meets the clock on estimated wires.
+- The RTL at 36 lanes (frozen at `1902acc`), its testbench (ten runs, equal to the model in every cycle, in both
+  simulators), the short runs at 30 and 36 lanes, a four-state reset check and the scan flush of the final netlist.
+- Constraints for the functional and scan-shift modes, the derived M1 to M7 platform, synthesis at SS, placement,
+  the clock tree with the SRAMs clocked early, routing on M2 to M7, fill and the GDS.
+- Setup and hold in both modes at SS, TT and FF with extracted parasitics, DRC, LVS, equivalence, gate-level
+  simulation, crossings and the clock checks, all passing in sign-off.
 
 Open:
-- Clock tree, routing, GDS and the full sign-off run in both modes.
-- Hold at FF, the SRAM clock skew, static IR drop and the M7 strap pitch.
-- RTL freeze and the fixed outline.
-- One mutant survives: an inverted write clock at one SRAM writes the same data half a cycle early, which no port
+- Static IR drop on VSS (see `signoff/pending` and `runs/signoff_first.rst`). The sign-off analysis adds the 3 mW of
+  the limits to the power of the SRAM's own Liberty view, about 8.9 mW a macro in all.
+- The hand-off views (abstract, timing models, SPEF) are not built yet.
+- One mutant survives: an inverted write clock at one SRAM writes the same word half a cycle early, which no port
   can show in a zero-delay simulation.
 
 ## Use
@@ -51,26 +60,28 @@ The test command (run by CI) is:
     make ci
 
 It checks the model and the generated files, runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the 30 and 36 lane runs, the four-state reset check, and the flow through placement with its equivalence and
-early sign-off checks. `make place` builds through placement, and `make check-floorplan` and `make place-picture`
-judge and draw it.
+checks, the 30 and 36 lane runs, the four-state reset check, and the flow through placement with its guards, the
+equivalence of the placed netlist and the early sign-off run in both modes. A clean run took about 10 minutes.
+
+`make route` builds the routed layout and GDS, `make own-checks` runs the project's own checks on it, and `make
+signoff` does all of that and runs the full sign-off (about 25 minutes).
 
 The project needs the machine's `signoff` command, OpenROAD with its flow scripts and the ASAP7 platform in
-`$FLOW_HOME`, Verilator and Python 3. The synthesis, layout, simulation and equivalence tools, their versions and the
-steps each one runs are listed in [tools/README.rst](tools/README.rst).
+`$FLOW_HOME`, KLayout, Verilator and Python 3. The synthesis, layout, simulation and equivalence tools, their
+versions and the steps each one runs are listed in [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | testbench, four-state reset bench and the SRAM simulation model |
+| `tb/` | testbench, four-state reset bench, scan shift bench and the SRAM simulation model |
 | `model/` | reference model and the coefficient generator |
-| `tests/` | case generator and the generated cases |
+| `tests/` | case generator, generated cases and the check scripts |
 | `constraints/` | SDC for both modes |
-| `flow/` | flow settings and hooks: outline, pins, SRAMs, power grid, scan, placement checks |
-| `scripts/` | platform derivation and its check |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface note, design review |
-| `runs/` | run table and run records |
+| `flow/` | flow settings and hooks: outline, pins, SRAMs, power grid, scan, clock tree, routing, checks |
+| `scripts/` | platform derivation and the own layout checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending misses |
+| `doc/` | specification, interface note, design review, verification |
+| `runs/` | run table, run records and pictures |
 | `tools/` | everything that names the tools |
