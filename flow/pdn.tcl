@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # own M5 straps at a tight pitch, each tied to the M4 bars below and to the M6 straps above.
 
 define_pdn_grid -name sram -macro -cells $::env(SRAM_MASTER) -voltage_domains CORE \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo [list $::env(MACRO_ROWS_HALO_X) 0]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch $::env(PDN_SRAM_M5_PITCH) -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
