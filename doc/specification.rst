@@ -255,6 +255,8 @@ tracks that the bus bend needs.
 
 The grid was sized from the measured drop. Each SRAM draws its current through M4 bars across its width. With only
 the core's M5 straps across the macros the drop reached 5.0% on VDD and 5.4% on VSS at the SRAMs, while the cells
-away from them dropped 2.1% at most. The macro grid therefore has its own M5 straps at 1.08 um over every SRAM, and
-the M7 pitch stays at 12 um. The figures of each run are in the run records. Note that the sign-off analysis adds
+away from them dropped 2.1% at most. The macro grid therefore has its own M5 straps at 1.08 um over every SRAM. It
+keeps the horizontal halo but has no vertical one, because a halo above and below each macro kept the core straps
+off the adjacent rows and left one rail fed from one end (4.36% on VSS). With both changes the drop is 2.70% on VDD
+and 1.32% on VSS, and the M7 pitch stays at 12 um. The figures of each run are in the run records. Note that the sign-off analysis adds
 the 3 mW to the power of the macro's own Liberty view, so it draws about 8.9 mW a macro.

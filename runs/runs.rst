@@ -142,3 +142,14 @@ paths rest on the macro's typical view.
      - 0 (DRC and router)
      - 7,575 (cells, sign-off's count)
      - signoff_first
+   * - signoff-4
+     - ``1902acc``
+     - 36
+     - SIGNOFF PASS by make signoff, no vertical macro halo in the grid
+     - +37.9
+     - 0
+     - +2.7
+     - 0 (first global route)
+     - 0 (DRC and router)
+     - 7,562 (cells, sign-off's count)
+     - signoff_first

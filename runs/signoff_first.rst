@@ -2,9 +2,9 @@ First full sign-off
 ===================
 
 The routed layout was taken through the whole sign-off command, both modes at SS, TT and FF with extracted
-parasitics, three times. The RTL is the frozen ``1902acc`` throughout. Command: ``signoff run
+parasitics, four times. The RTL is the frozen ``1902acc`` throughout. Command: ``signoff run
 signoff/cpe_slice.toml`` (about 21 minutes; the clocks, sdc and constrained checks take most of it), then ``make
-signoff`` for the last run.
+signoff`` for the last two runs.
 
 signoff-1: the final netlist could not be read
 ----------------------------------------------
@@ -60,8 +60,8 @@ signoff-3
 ---------
 
 ``make signoff SIGNOFF_FLAGS=--record`` rebuilt the routed layout with the new macro grid (commit ``a5daa2a``) and ran
-the whole command and the own checks. 27 checks passed and one failed, the VSS drop, which stands in
-``signoff/pending``. The own checks passed (no shape above M7 in the GDS, no SLVT, nothing in the notch, 16 chains
+the whole command and the own checks. 27 checks passed and one failed, the VSS drop, which stood in
+``signoff/pending`` until signoff-4. The own checks passed (no shape above M7 in the GDS, no SLVT, nothing in the notch, 16 chains
 of 457 to 458 flops, every chain flushed). The main figures are in ``runs/signoff.csv``.
 
 .. list-table::
@@ -94,6 +94,43 @@ of 457 to 458 flops, every chain flushed). The main figures are in ``runs/signof
 
 The hold margin at FF is thin (0.7 ps in scan shift). The flow repairs hold with 5 ps of margin against its own
 estimate, which sign-off's extraction reads a little worse.
+
+signoff-4: the VSS row
+----------------------
+
+In the grid the rail of the row at y = 51.84 um ran along the lower edge of ``g_sram[4]``'s macro grid (the macro at
+y = 52.92 um with a halo of 1.08 um). The core M5 straps stop where a macro grid begins, so from x = 46.4 um to its
+east end at 57.9 um that rail had no strap, and the macro grid ties only M4 to M6. The macro grid now keeps its
+horizontal halo and has no vertical one, so the rows above and below each macro get core straps. In ir_halo
+(``--only power,ir``) VDD read 2.70% and VSS 1.32%, and the pending row was removed.
+
+``make signoff SIGNOFF_FLAGS=--record`` then gave **SIGNOFF PASS** (28 checks passed, the rest not applicable), and
+the own checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-3
+     - signoff-4
+   * - setup WNS at SS (both modes)
+     - +38.1 ps
+     - +37.9 ps
+   * - hold WNS at FF (functional, shift)
+     - +2.3, +0.7 ps
+     - +4.3, +2.7 ps
+   * - port registers from the mean arrival
+     - 20.4 ps
+     - 21.3 ps
+   * - static drop VDD, VSS
+     - 2.70%, 4.36%
+     - 2.70%, 1.32%
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+   * - power at TT (workload)
+     - 117.5 mW
+     - 117.5 mW
 
 Not run or unchecked
 --------------------

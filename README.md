@@ -6,15 +6,15 @@ carrier phase from two known pilots per beat with an 8-tap Wiener smoother whose
 variance, and derotates every symbol. It is built for ASAP7 with M8 and M9 removed, in a 165.780 x 124.740 um
 rectangle whose north-east quarter is left to the chip's frequency-offset estimator.
 
-**Not signed off.** The last full sign-off run (signoff-3) misses only the static IR drop limit on VSS; the misses
-stand in `signoff/pending`.
+**SIGNOFF PASS** in run signoff-4 (`make signoff` at `2b2dbe7`): every check of the sign-off command passed or had nothing
+to judge, and the project's own checks passed.
 
 ![Routed layout, placement density](runs/route_layout.png)
 
 ## Targets
 
-The RTL is frozen at `1902acc`. The layout figures come from run signoff-3, made by `make signoff` at commit
-`a5daa2a`; its main figures are in `runs/signoff.csv`. SRAM timing and power rest on the macro's typical view and
+The RTL is frozen at `1902acc`. The layout figures come from run signoff-4, made by `make signoff` at commit
+`2b2dbe7`; its main figures are in `runs/signoff.csv`. SRAM timing and power rest on the macro's typical view and
 are estimates.
 
 | Target | Limit | Measured | Run |
@@ -22,16 +22,16 @@ are estimates.
 | Latency, input port to output port | at most 24 cycles | 22 | bench workload |
 | Throughput | at least 30 symbols and one beat per cycle | 36 symbols, 1 beat per cycle | bench workload |
 | Lanes | 30 to 36, nearest 50,000 instances | 36 (45,837 instances at synthesis) | synthesis |
-| Setup at SS, both modes, extracted | 0 ps | +38.1 ps (functional, SS) | signoff-3 |
-| Hold at FF, both modes, extracted | 0 ps | +0.7 ps (scan shift), +2.3 ps (functional) | signoff-3 |
-| Port registers from the mean clock arrival | 30 ps | 20.4 ps | signoff-3 |
-| Static IR drop per rail (TT, 3 mW per SRAM) | 3% | VDD 2.70%, VSS 4.36% (missed) | signoff-3 |
-| SLVT share of instances | at most 28% | 0% | own check, signoff-3 layout |
+| Setup at SS, both modes, extracted | 0 ps | +37.9 ps (functional, SS) | signoff-4 |
+| Hold at FF, both modes, extracted | 0 ps | +2.7 ps (scan shift), +4.3 ps (functional) | signoff-4 |
+| Port registers from the mean clock arrival | 30 ps | 21.3 ps | signoff-4 |
+| Static IR drop per rail (TT, 3 mW per SRAM) | 3% | VDD 2.70%, VSS 1.32% | signoff-4 |
+| SLVT share of instances | at most 28% | 0% | own check, signoff-4 layout |
 | Starting utilization over the L-shaped core | 53% | 52.88% | floorplan check, place-36 |
-| Density of each quarter | within 10% of the mean | within 5.0% (routed) | own check, signoff-3 layout |
+| Density of each quarter | within 10% of the mean | within 5.1% (routed) | own check, signoff-4 layout |
 | Scan chains | at most 1,000 flops | 16 chains of 457 to 458 | own check |
 | No shape on M8, M9, V7, V8, V9 in the GDS | none | none | own check |
-| DRC, LVS, router markers | none | 0, 0, 0 | signoff-3 |
+| DRC, LVS, router markers | none | 0, 0, 0 | signoff-4 |
 | Coverage of lines and branches | 90% | 99.5%, 99.2% | CI |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI |
 
@@ -45,10 +45,12 @@ Closed:
   the clock tree with the SRAMs clocked early, routing on M2 to M7, fill and the GDS.
 - Setup and hold in both modes at SS, TT and FF with extracted parasitics, DRC, LVS, equivalence, gate-level
   simulation, crossings and the clock checks, all passing in sign-off.
+- Static IR drop on both rails, with the SRAM grid sized from the measured drop.
 
 Open:
-- Static IR drop on VSS (see `signoff/pending` and `runs/signoff_first.rst`). The sign-off analysis adds the 3 mW of
-  the limits to the power of the SRAM's own Liberty view, about 8.9 mW a macro in all.
+- The sign-off analysis adds the 3 mW of the limits to the power of the SRAM's own Liberty view, about 8.9 mW a
+  macro in all, so the drop figures are pessimistic against the requirement's estimate.
+- Hold at FF has little margin (2.7 ps in scan shift).
 - The hand-off views (abstract, timing models, SPEF) are not built yet.
 - One mutant survives: an inverted write clock at one SRAM writes the same word half a cycle early, which no port
   can show in a zero-delay simulation.
