@@ -123,9 +123,9 @@ cycle after the port.
   reaches the output. ``out_data`` is not reset and holds.
 * If ``rst_n`` is high in cycle ``k`` for the first time after a reset, ``in_ready`` is low in cycle ``k`` and high from cycle ``k + 1``.
   The first slot that can be accepted is ``k + 1``.
-* Reset values are given with each register below. The pilot window, the unwrap register, the last pilot phase, the PRBS state,
-  the variance accumulators, the block counter, the status counters, the sticky flags, the configuration registers and the tap
-  table are all reset. Pipeline data registers are not.
+* Reset values are given with each register below. The pilot window and its valid bits, the unwrap register, the last pilot
+  phase, the PRBS state, the variance sums, the block counter, the record of an ``in_sof`` since reset, the status counters, the
+  sticky flags, the configuration registers and the tap table are all reset. Pipeline data registers are not.
 
 The block has one clock domain in each mode, so there is no reset of one domain alone. ``scan_mode`` and ``scan_en`` are 0 in
 functional mode, and the test clock ``scan_clk`` is then unused.
@@ -179,14 +179,24 @@ Unwrap. Let ``pA`` and ``pB`` be the angles of the beat's two pilots and ``pL`` 
 ``UB = (U + d1 + d2) mod 65536``. The unwrap register ``U`` (reset 0) takes ``UB`` after each symbol beat, and ``pL`` takes ``pB``.
 
 Window. The window holds the ``(UA, UB)`` pairs of the last eight symbol beats, newest first, ``W[0]`` to ``W[7]``. It shifts only on
-symbol beats and resets to zeros.
+symbol beats. Each entry has a valid bit. Reset clears every valid bit (and the pairs to zeros), and an entering beat is valid.
+The first symbol beat with ``in_sof`` after a reset clears the valid bits of every entry older than itself, because pilots taken
+before it may have been compared with the wrong PRBS values. Later ``in_sof`` beats clear nothing. The valid entries are
+therefore ``W[0]`` to ``W[n - 1]`` for some ``n``, and ``W[n - 1]`` is the *oldest valid* entry.
 
-Lookahead. Each slot ``t`` is *due* at the smoother five slots after its pair enters the window. Let ``s`` be the number of symbol
-beats among slots ``t + 1`` to ``t + 5``. The due beat then sits at ``W[s]``. With ``f = min(3, s)``, the beats ``E[j]`` around it are:
+Lookahead. Each slot ``t`` is *due* at the smoother five slots after its pair enters the window, and the smoother sees the window as
+it stands in cycle ``t + 13``, which holds every symbol beat up to slot ``t + 5``. Let ``s`` be the number of symbol beats among slots
+``t + 1`` to ``t + 5``. The due beat then sits at ``W[s]``. With ``f = min(3, s)``, the beats ``E[j]`` around it are:
 
 * ``E[j] = W[s - j]`` for ``j`` from -2 to ``f``;
 * for ``j`` from ``f + 1`` to 3 (future beats not seen within five slots), both phases of ``E[j]`` are ``E[f].UB``. This is the rule
-  for missing future pilots: the newest unwrapped phase seen is held.
+  for missing future pilots: the newest unwrapped phase seen is held;
+* an entry of the first rule that is not valid is replaced, in both its phases, by the A phase of the oldest valid entry. This
+  is the rule for missing past pilots: the oldest unwrapped phase seen is held.
+
+When the due slot is a symbol beat, its own entry or a newer one is valid, so the oldest valid entry exists. The replacement
+applies to every ``j``, so a beat that entered before the first ``in_sof`` after a reset but is due after it is smoothed from the
+pilots of that ``in_sof`` beat and later ones.
 
 With up to two bubbles or packets among the five following slots, ``f = 3`` and the result is the same as without gaps. A slot that
 is not a symbol beat is also due, but its phases are not used.
@@ -215,21 +225,35 @@ Rotator. Each lane ``(I, Q)`` of group ``g`` leaves as ``I' = sat((I*C + Q*S + 6
 Variance and row
 ----------------
 
-The row of taps follows the phase-noise variance. For each symbol beat the model forms ``s1 = d1^2 + d2^2`` and
-``s7 = sat(wrap16(UA - W[4].UB), -2048, 2047)^2 + sat(wrap16(UB - W[3].UA), -2048, 2047)^2``, where ``W`` is the window as it holds
-just after the beat entered (so ``W[4]`` is the fourth symbol beat before it). These are the squared pilot-phase differences at
-spacings 1 and 7.
+The row of taps follows the phase-noise variance. A symbol beat is *counted* when the entry ``W[4]`` is valid just after the beat
+entered the window, that is when the beat and the four symbol beats before it are all valid. For each counted beat the model forms
+``s1 = d1^2 + d2^2``, ``s7 = sat(wrap16(UA - W[4].UB), -2048, 2047)^2 + sat(wrap16(UB - W[3].UA), -2048, 2047)^2`` and
+``e = d1 + d2``, with ``W`` as it holds just after the beat entered. These are the squared pilot-phase differences at spacings 1
+and 7 and the sum of the beat's two increments.
 
-Two accumulators ``A1`` and ``A7`` (reset 0) and a block counter ``C`` (reset 0) advance on each symbol beat ``t`` in cycle ``t + 10``
-with ``B = BLOCK_LOG2`` as it stands in that cycle:
+Three sums ``A1``, ``A7`` and ``M`` (``M`` signed) and a block counter ``C``, all reset to 0, advance on each counted beat ``t`` in
+cycle ``t + 8`` with ``B = BLOCK_LOG2`` as it stands in that cycle:
 
-* if ``C + 1 < 2^B``: ``C = C + 1``, ``A1 = A1 + s1``, ``A7 = A7 + s7``;
-* else the block ends: ``C = 0``, ``A1 = A7 = 0``, and ``D = (A7 + s7) - (A1 + s1)`` is taken.
+* if ``C + 1 < 2^B``: ``C = C + 1``, ``A1 = A1 + s1``, ``A7 = A7 + s7``, ``M = M + e``;
+* else the block ends: ``C = 0``, ``A1 = A7 = M = 0``, and ``D = (A7 + s7) - (A1 + s1)``, ``E = M + e`` and ``B`` are taken.
 
-In cycle ``t + 12`` of the beat that ended a block, ``VARIANCE = sat(D >>> (B + 1), 0, 65535)`` with ``B`` as it stands in that
-cycle, and the estimated row becomes 3, 2, 1 or 0 as ``VARIANCE`` is at least ``THRESHOLD3``, ``THRESHOLD2``, ``THRESHOLD1`` or none
-of them. A clamp at 65535 sets a sticky flag. The new row is in use from cycle ``t + 13``, so the beat that ends a block is the first
-smoothed with it. The row in use is ``FORCE_ROW`` when ``FORCE_ROW_EN`` is set, else the estimated row (reset 0).
+In cycle ``t + 8`` of the first symbol beat with ``in_sof`` after a reset, ``C``, ``A1``, ``A7`` and ``M`` are set to 0 and nothing is
+taken, so no block mixes pilots from before and after that beat. That beat is never counted itself, since it clears ``W[4]``.
+
+The difference of the two mean squares is six times the phase-noise variance plus 48 times the square of the mean increment,
+so a steady phase slope such as a residual frequency offset is removed with the mean of the increments:
+
+* ``F = floor(64 E / 2^(B + 1))``, the mean increment in 1/64 LSB;
+* ``Q = floor(3 F^2 / 256)``, which is 48 times the squared mean increment;
+* ``V = floor(D / 2^(B + 1)) - Q``.
+
+In cycle ``t + 12`` of the beat that ended a block, ``VARIANCE = sat(V, 0, 65535)``, and the estimated row becomes 3, 2, 1 or 0 as
+``VARIANCE`` is at least ``THRESHOLD3``, ``THRESHOLD2``, ``THRESHOLD1`` or none of them. A ``V`` above 65535 sets a sticky flag. The
+new row is in use from cycle ``t + 13``, so the beat that ends a block is the first smoothed with it. The row in use is
+``FORCE_ROW`` when ``FORCE_ROW_EN`` is set, else the estimated row (reset 0).
+
+Both the variance and the smoother take the beats in slot order, and the smoother reads the row in cycle ``u + 13`` for slot
+``u``. A row change therefore falls between the same two symbol beats whatever bubbles or packets lie between them.
 
 Packets
 -------
@@ -313,7 +337,8 @@ Addresses are 12-bit word addresses. Every register is 32 bits wide on reads, wi
      - ``VARIANCE``
      - RO
      - 0
-     - [15:0], six times the phase-noise variance per pilot spacing in (1/4096 turn)\ :sup:`2`
+     - [15:0], six times the phase-noise variance per pilot spacing in (1/4096 turn)\ :sup:`2`, with a steady phase slope
+       removed
    * - ``0x009``
      - ``ROW``
      - RO

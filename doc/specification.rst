@@ -33,16 +33,19 @@ cycles, two under the limit of 24.
      - angle, three CORDIC iterations a stage; R6 holds ``pA`` and ``pB``
      - R3 is the SRAM write register; the macro writes at the end of cycle ``t + 3``
    * - R7
-     - wrapped increments ``d1``, ``d2``; ``pL`` updated
+     - wrapped increments ``d1``, ``d2``; ``pL`` updated; the beat is marked counted or as the first ``in_sof`` after reset
      - pilot lanes and control travel in flops beside the SRAMs
    * - R8
-     - unwrap loop (``U`` and the window shift at the end of cycle ``t + 7``); ``s1`` squares
+     - unwrap loop (``U``, the window and its valid bits shift at the end of cycle ``t + 7``); ``s1`` squares; the block
+       counter and ``M`` advance in cycle ``t + 8``
      -
    * - R9, R10
-     - spacing-7 differences, then ``s7`` squares; the accumulators add in cycle ``t + 10``
+     - spacing-7 differences, ``E`` and ``B`` at the block end; then ``s7`` squares and ``F``; the accumulators add in
+       cycle ``t + 10``
      -
    * - R11, R12
-     - ``D`` at the block end, then ``D`` halved and limited to 32 bits; ``VARIANCE`` and the row are set in cycle ``t + 12``
+     - ``D`` and ``F``\ :sup:`2` at the block end; then the mean square difference and ``Q``; ``VARIANCE`` and the row are
+       set in cycle ``t + 12``
      -
    * - R13
      - the window is read in cycle ``t + 12`` (the beat entering in that cycle is formed from ``U`` and its increments) and
@@ -89,12 +92,13 @@ Units
      - wrapped increments between pilots (feed-forward), then the one-cycle loop on ``U``
      - R7, R8
    * - Window and lookahead
-     - eight symbol beats of unwrapped phases, shifted on symbol beats only; the due beat and its neighbours are picked by
-       the count of symbol beats in the five following slots
+     - eight symbol beats of unwrapped phases with a valid bit each, shifted on symbol beats only; the due beat and its
+       neighbours are picked by the count of symbol beats in the five following slots, and invalid ones replaced
      - R9 to R13
    * - Variance
-     - squared pilot-phase differences at spacings 1 and 7, two block accumulators, ``VARIANCE`` and the row at each block end
-     - R8 to R12
+     - squared pilot-phase differences at spacings 1 and 7 and the sum of increments over a block of counted beats, the
+       slope term, ``VARIANCE`` and the row at each block end
+     - R7 to R12
    * - Wiener smoother
      - eight taps of the row in use on phases relative to the due beat's pilot A, three outputs per beat
      - R14, R15
@@ -120,9 +124,10 @@ Units
      - output register at the east edge
      - R22
 
-The phase path has exactly three one-cycle loops: the unwrap register ``U`` (a 16-bit add of an increment formed a cycle earlier,
-and a hold select) and the two variance accumulators (two-operand adds of 39 bits). Everything else is feed-forward. The three
-loops sit together in the placement, and LVT cells are allowed on them.
+The phase path has four one-cycle loops: the unwrap register ``U`` (a 16-bit add of an increment formed a cycle earlier,
+and a hold select), the two variance accumulators (two-operand adds of 39 bits) and the increment sum ``M`` (a two-operand
+add of 29 bits, beside the block counter). Everything else is feed-forward. The loops sit together in the placement, and LVT
+cells are allowed on them.
 
 Sizes
 -----
@@ -131,6 +136,9 @@ Sizes
   ``LANES = 30`` and 32, nine at 34 and 36 (408 of 414 bits used). The words are 32 deep and the data wait 14 cycles in them.
 * The accumulators need 39 bits: a squared difference is at most 2\ :sup:`22`, two of them are added per beat, and a block is at
   most 2\ :sup:`15` beats.
+* ``M`` needs 29 bits, since ``e`` is at most 4,096 in magnitude. ``F`` is held as a 15-bit magnitude, limited at 32,767,
+  which leaves ``VARIANCE`` exact: ``Q`` is then at least 12.5 million, above 2\ :sup:`22`, the largest mean square difference,
+  so ``V`` is negative with or without the limit. ``F``\ :sup:`2` takes 30 bits and ``Q`` 24.
 * Relative phases in the smoother are clamped to 14 bits (plus and minus a turn and a half). A 14 x 10 product and a sum of
   eight fit in 27 bits.
 * ``G = ceil(LANES / 8)`` groups: four at ``LANES = 30`` and 32, five at 34 and 36.
@@ -152,7 +160,7 @@ Reset
 
 ``rst_n`` is synchronous to ``clk`` and is registered with the other inputs. The registered copy resets every register that
 holds state from one beat to the next: valid bits, the delay-line pointer, counters, the PRBS, ``U``, the last pilot phase, the
-window, the accumulators and the block counter, ``VARIANCE`` and the row, sticky flags, configuration and the tap table. Datapath
+window and its valid bits, the record of an ``in_sof`` since reset, the three block sums and the block counter, ``VARIANCE`` and the row, sticky flags, configuration and the tap table. Datapath
 stage registers have no reset. ``in_ready`` is ``rst_n`` AND the registered ``rst_n``, so no beat is accepted in a cycle in which
 ``rst_n`` is low. That port-to-port path has 941 - 376 - 376 - 28 = 161 ps, so the two pins sit next to each other on the west
 edge.

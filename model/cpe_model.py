@@ -102,16 +102,19 @@ def group_weights(lanes):
 
 
 class Slot:
-    __slots__ = ("kind", "sof", "data", "beat", "s1", "s7", "difference", "mark", "output")
+    __slots__ = ("kind", "sof", "data", "beat", "counted", "restart", "s1", "s7", "e", "block", "mark", "output")
 
     def __init__(self, kind, sof, data):
         self.kind = kind                       # None for a bubble, else "symbol" or "packet"
         self.sof = sof
         self.data = data
         self.beat = None
+        self.counted = False
+        self.restart = False                   # first in_sof after reset
         self.s1 = 0
         self.s7 = 0
-        self.difference = None                 # D when this beat ended a block
+        self.e = 0
+        self.block = None                      # (D, E, B) when this beat ended a block
         self.output = None
 
 
@@ -141,9 +144,12 @@ class CpeSlice:
         self.unwrapped = 0
         self.last_phase = 0
         self.pairs = collections.deque(maxlen=2 * WINDOW_DEPTH)
+        self.oldest_valid = collections.deque(maxlen=2 * WINDOW_DEPTH)   # oldest valid beat once each beat entered
         self.beat_total = 0
+        self.started = False
         self.sum1 = 0
         self.sum7 = 0
+        self.sum_steps = 0
         self.block_count = 0
         self.variance = 0
         self.row_estimated = 0
@@ -169,6 +175,10 @@ class CpeSlice:
         if beat < 0:
             return (0, 0)
         return self.pairs[beat - (self.beat_total - len(self.pairs))]
+
+    def first_valid(self, beat):
+        """Oldest valid beat of the window just after the given beat entered."""
+        return self.oldest_valid[beat - (self.beat_total - len(self.oldest_valid))]
 
     def slot(self, number):
         return self.slots[number - self.first_slot]
@@ -199,14 +209,26 @@ class CpeSlice:
         self.unwrapped = unwrapped_b
         self.last_phase = phase_b
 
+        # The first in_sof after reset leaves every older entry invalid.
         record.beat = self.beat_total
+        if record.sof and not self.started:
+            self.started = True
+            record.restart = True
+            oldest = record.beat
+        elif record.beat == 0:
+            oldest = 0
+        else:
+            oldest = self.first_valid(record.beat - 1)
         self.pairs.append((unwrapped_a, unwrapped_b))
+        self.oldest_valid.append(oldest)
         self.beat_total += 1
 
         far_a = saturate(wrap16(unwrapped_a - self.pair(record.beat - 4)[1]), -2048, 2047)
         far_b = saturate(wrap16(unwrapped_b - self.pair(record.beat - 3)[0]), -2048, 2047)
+        record.counted = record.beat - 4 >= oldest
         record.s1 = step1 * step1 + step2 * step2
         record.s7 = far_a * far_a + far_b * far_b
+        record.e = step1 + step2
 
     # PACKETS, CYCLE T+1
     def read_register(self, address):
@@ -290,9 +312,16 @@ class CpeSlice:
                 later += 1
         seen = min(3, later)
 
+        # Entries older than the oldest valid one, as the window stands with the newest beat of the lookahead in it,
+        # take the A phase of that oldest valid entry.
+        oldest = self.first_valid(record.beat + later)
         around = {}
         for j in range(-2, seen + 1):
-            around[j] = self.pair(record.beat + j)
+            if record.beat + j < oldest:
+                oldest_a = self.pair(oldest)[0]
+                around[j] = (oldest_a, oldest_a)
+            else:
+                around[j] = self.pair(record.beat + j)
         newest = around[seen][1]
         for j in range(seen + 1, 4):
             around[j] = (newest, newest)
@@ -364,23 +393,30 @@ class CpeSlice:
         setting = number - 12
         if setting >= self.first_slot:
             current = self.slot(setting)
-            if current.difference is not None:
-                scaled = current.difference >> (self.block_log2() + 1)
-                if scaled > 65535:
+            if current.block is not None:
+                difference, step_total, block_log2 = current.block
+                slope = (64 * step_total) >> (block_log2 + 1)
+                value = (difference >> (block_log2 + 1)) - ((3 * slope * slope) >> 8)
+                if value > 65535:
                     raised |= FLAG_VARIANCE_CLAMPED
-                variance_next = saturate(scaled, 0, 65535)
+                variance_next = saturate(value, 0, 65535)
 
-        # accumulators
-        accumulating = number - 10
+        # block counter and sums
+        accumulating = number - 8
         accumulate = None
         if accumulating >= self.first_slot:
             current = self.slot(accumulating)
-            if current.kind == "symbol":
-                if self.block_count + 1 < (1 << self.block_log2()):
-                    accumulate = (self.block_count + 1, self.sum1 + current.s1, self.sum7 + current.s7)
+            if current.restart:
+                accumulate = (0, 0, 0, 0)
+            elif current.counted:
+                block_log2 = self.block_log2()
+                if self.block_count + 1 < (1 << block_log2):
+                    accumulate = (self.block_count + 1, self.sum1 + current.s1, self.sum7 + current.s7,
+                                  self.sum_steps + current.e)
                 else:
-                    current.difference = (self.sum7 + current.s7) - (self.sum1 + current.s1)
-                    accumulate = (0, 0, 0)
+                    current.block = ((self.sum7 + current.s7) - (self.sum1 + current.s1),
+                                     self.sum_steps + current.e, block_log2)
+                    accumulate = (0, 0, 0, 0)
 
         # pilots, commands and counters
         update = None
@@ -414,7 +450,7 @@ class CpeSlice:
 
         # end of cycle updates
         if accumulate is not None:
-            self.block_count, self.sum1, self.sum7 = accumulate
+            self.block_count, self.sum1, self.sum7, self.sum_steps = accumulate
         if variance_next is not None:
             self.variance = variance_next
             thresholds = self.thresholds
