@@ -389,13 +389,17 @@ class CpeSlice:
 
         # variance and row
         variance_next = None
+        restart_next = False
         raised = 0
         setting = number - 12
         if setting >= self.first_slot:
             current = self.slot(setting)
-            if current.block is not None:
+            if current.restart:
+                variance_next = 0
+                restart_next = True
+            elif current.block is not None:
                 difference, step_total, block_log2 = current.block
-                slope = (64 * step_total) >> (block_log2 + 1)
+                slope = saturate((64 * step_total) >> (block_log2 + 1), -32767, 32767)
                 value = (difference >> (block_log2 + 1)) - ((3 * slope * slope) >> 8)
                 if value > 65535:
                     raised |= FLAG_VARIANCE_CLAMPED
@@ -454,7 +458,9 @@ class CpeSlice:
         if variance_next is not None:
             self.variance = variance_next
             thresholds = self.thresholds
-            if variance_next >= thresholds[2]:
+            if restart_next:
+                self.row_estimated = 0
+            elif variance_next >= thresholds[2]:
                 self.row_estimated = 3
             elif variance_next >= thresholds[1]:
                 self.row_estimated = 2
