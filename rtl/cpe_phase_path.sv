@@ -36,6 +36,11 @@ module cpe_phase_path #(
   localparam int GROUPS = (LANES + 7) / 8;
 
   logic [10:1]               symbol;        // symbol strobe of stages R1 to R10
+  logic [6:1]                sof;           // in_sof of stages R1 to R6
+  logic                      r7_restart;    // symbol beat at R7 with the first in_sof after reset
+  logic                      r7_oldest;     // symbol beat at R7 that becomes the oldest valid entry
+  logic                      started;       // a restart has passed R7
+  logic                      starting;      // in_sof at R6 that restarts the window
   logic [3:0]                known;
   logic                      left_a;
   logic [6:0]                magnitude_a;
@@ -52,6 +57,8 @@ module cpe_phase_path #(
   logic [15:0]               next_a;
   logic [5:0][15:0]          phase_a;
   logic [6:0][15:0]          phase_b;
+  logic [6:0]                phase_valid;
+  logic [15:0]               oldest_a;
   logic [15:0]               r13_reference;
   logic [8:0][13:0]          r13_relative;
   logic [31:0][9:0]          taps;
@@ -62,12 +69,33 @@ module cpe_phase_path #(
 
   // STROBES
   assign symbol[1] = r1_symbol;
+  assign sof[1] = r1_sof;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       symbol[10:2] <= '0;
+      sof[6:2] <= '0;
     end else begin
       symbol[10:2] <= symbol[9:1];
+      sof[6:2] <= sof[5:1];
+    end
+  end
+
+  // FIRST START OF FRAME
+  // Both strobes are formed a stage early because they select the window entries and their phases in the
+  // lookahead, a long path. A beat becomes the oldest valid entry when it restarts the window or when it is
+  // the first beat after reset.
+  assign starting = sof[6] & ~started & ~r7_restart;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r7_restart <= 1'b0;
+      r7_oldest <= 1'b0;
+      started <= 1'b0;
+    end else begin
+      r7_restart <= symbol[6] & starting;
+      r7_oldest <= symbol[6] & (starting | ~(phase_valid[0] | symbol[7]));
+      started <= started | r7_restart;
     end
   end
 
@@ -132,27 +160,34 @@ module cpe_phase_path #(
   );
 
   cpe_window u_window (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .r7_symbol (symbol[7]),
-    .unwrapped (unwrapped),
-    .next_a    (next_a),
-    .phase_a   (phase_a),
-    .phase_b   (phase_b)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .r7_symbol   (symbol[7]),
+    .r7_restart  (r7_restart),
+    .r7_oldest   (r7_oldest),
+    .unwrapped   (unwrapped),
+    .next_a      (next_a),
+    .phase_a     (phase_a),
+    .phase_b     (phase_b),
+    .phase_valid (phase_valid),
+    .oldest_a    (oldest_a)
   );
 
   // VARIANCE
   cpe_variance u_variance (
     .clk           (clk),
     .rst           (rst),
+    .r7_symbol     (symbol[7]),
+    .r7_restart    (r7_restart),
+    .third_valid   (phase_valid[3]),
     .r7_step_a     (r7_step_a),
     .r7_step_b     (r7_step_b),
+    .r7_step       (r7_step),
     .newest_a      (phase_a[0]),
     .newest_b      (phase_b[0]),
     .third_a       (phase_a[3]),
     .fourth_b      (phase_b[4]),
-    .r10_symbol    (symbol[10]),
     .block_log2    (cfg_block_log2),
     .threshold1    (cfg_threshold1),
     .threshold2    (cfg_threshold2),
@@ -169,9 +204,15 @@ module cpe_phase_path #(
     .clk           (clk),
     .rst           (rst),
     .symbol        (symbol[10:7]),
+    .r7_restart    (r7_restart),
+    .r7_oldest     (r7_oldest),
     .phase_a       (phase_a),
     .phase_b       (phase_b),
+    .phase_valid   (phase_valid),
+    .oldest_a      (oldest_a),
+    .next_a        (next_a),
     .r7_step_a     (r7_step_a),
+    .r7_step_b     (r7_step_b),
     .r7_step       (r7_step),
     .r13_reference (r13_reference),
     .r13_relative  (r13_relative)
