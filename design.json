@@ -60,6 +60,7 @@
       "+test=bubbles",
       "+test=gaps",
       "+test=phase_offsets",
+      "+test=start_up",
       "+test=row_select",
       "+test=packets",
       "+test=sof_restarts",

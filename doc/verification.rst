@@ -10,11 +10,23 @@ Reference model
 ---------------
 
 ``model/cpe_model.py`` models the block cycle by cycle at its ports, from the interface note alone. Its self-checks
-(``model/test_model.py``) cover the angle procedure against ``atan2`` (within 2 + 128/|z| LSB, since the procedure
-scales its inputs by 16 only), derotation with no phase error, the 22-cycle latency, bubbles at one slot in eleven
-against the same symbols without gaps, the ID register at every lane count, the status codes, the slot from which a
-tap write is used, and reset. ``model/cpe_coefficients.py`` generates the default taps, thresholds and the
-quarter-wave sine table, with ``--check`` to fail on a stale output.
+(``model/test_model.py``) cover:
+
+* the angle procedure against ``atan2`` (within ``2 + 128/|z|`` LSB, since the procedure scales its inputs by 16 only),
+* derotation with no phase error, the 22-cycle latency, and bubbles at one slot in eleven against the same symbols
+  without gaps,
+* the ID register at every lane count, the status codes, the slot from which a tap write is used, and reset,
+* a steady phase of 0.45 turn, derotated within 3 degrees from the first beat after reset,
+* ten beats with pilots from another PRBS state, then the first ``in_sof``. From that beat on the symbols are within
+  3 degrees, and the first block after it reads a ``VARIANCE`` below 100 where the ten beats had driven it to 65,535,
+* a steady frequency offset of 10, -10 and 30 MHz with no other noise, which reads a ``VARIANCE`` below 100,
+* blocks of four beats in which the estimated row changes 59 times in 400 beats, with the same symbols when a read
+  and up to one bubble follow every block end.
+
+The previous model (``8b65d8e``) fails the first three of the last four. It is 43 degrees off on the first beat
+after reset and 4.4 degrees off after the first ``in_sof``, and it reads 21,464 at 10 MHz. Its row changes do not
+move with gaps either. ``model/cpe_coefficients.py`` generates the default taps, thresholds and the quarter-wave sine
+table, with ``--check`` to fail on a stale output.
 
 Testbench
 ---------
@@ -22,12 +34,22 @@ Testbench
 ``tb/cpe_slice_tb.sv`` reads one vector file a run from ``tests/cases``, made by ``tests/gen_cases.py`` from a
 channel (QPSK data, PRBS pilots, a phase offset, random-walk laser phase noise, a frequency drift, Gaussian noise, 6-bit
 quantization) through the model. Every output is compared in every cycle, ``out_data`` included on bubbles. The bench
-also checks on its own the reset rule of ``in_ready``, the 22-cycle latency of each beat, held data on bubbles and, in
-the phase-offset runs, that the derotated lanes fall on the constellation (within 1.21 + 0.065 A LSB, with A the
-amplitude).
+also checks on its own the reset rule of ``in_ready``, the 22-cycle latency of each beat, held data on bubbles, and
+that the same symbols leave unchanged with and without gaps.
+
+In the runs without additive noise (``phase_offsets`` and ``start_up``) the bench also checks that every derotated
+lane falls on the constellation, within 1.21 + 0.065 A LSB of 127/128 of the amplitude A in each component. Pilot
+lanes must match their known values. The check starts with the first beat after every reset. A beat that the source
+sends with pilots from a PRBS state other than the block's own (a source that joined mid-frame) is not checked,
+because the block cannot know its pilot lanes. Every beat from the first ``in_sof`` after the reset on is checked,
+since that ``in_sof`` invalidates the earlier window entries and no later beat is smoothed from them.
+
+The generator checks claims on the model's outputs before it writes a file, and fails when one does not hold. The
+claims are listed with the runs below. ``python3 tests/gen_cases.py --check`` also fails on a stale vector file.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 8 76
 
    * - Run
      - Cycles
@@ -36,18 +58,33 @@ amplitude).
      - 2,332
      - sustained traffic; latency, throughput and the activity for power
    * - ``bubbles``
-     - 1,719
-     - bubbles at one slot in eleven and in bursts of two in five, equal to the gap-free stream (DR-1, DR-6)
+     - 3,077
+     - bubbles at one slot in eleven and in bursts of two in five, equal to the gap-free stream (DR-1, DR-6). A second
+       stretch with blocks of four beats and thresholds of 1,000, 3,000 and 9,000 changes the estimated row 38 times in
+       240 beats without gaps. Its symbols are the same with one bubble in eleven, with bursts of two in five, and with
+       a bubble or read in each of the five slots after block ends in turn (DR-14)
    * - ``gaps``
      - 1,366
      - three or more bubbles or packets in a row, the rule for missing future pilots
    * - ``phase_offsets``
      - 887
-     - 0, 30, -100 and 135 degrees onto the constellation, with resets in mid-traffic and a transfer offered in the
-       first cycle after each (DR-2, DR-8)
+     - 0, 30, -100 and 135 degrees onto the constellation from the first beat, with resets in mid-traffic and a
+       transfer offered in the first cycle after each (DR-2, DR-8, DR-12)
+   * - ``start_up``
+     - 1,613
+     - steady phases of 162, 179, -60, -162, 100 and -178 degrees onto the constellation from the first beat after
+       reset, with and without an ``in_sof``. Sources that join mid-frame send 1 to 10 beats from another PRBS state
+       before the first ``in_sof``, and gaps place that beat in each of the 15 positions of the lookahead of an earlier
+       beat (slot 1 to 5, beat 1 to the slot). The first block of 32 beats after reset and after the first ``in_sof``,
+       at 50 kHz, reads row 0 and a ``VARIANCE`` above 0 and below ``THRESHOLD1`` (DR-12). In four more resets with
+       blocks of four beats, a block ends on beats from another PRBS state and reads row 3. Reads of ``VARIANCE``
+       and ``ROW`` after the first ``in_sof`` beat u return that block's values in slot u + 11 and 0 from slot
+       u + 12. In two of these resets the block ends on the beat just before u, so slot u + 10 still reads 0
    * - ``row_select``
-     - 2,727
-     - rows at 24 and 30 dB pilot SNR and 100 kHz and 3 MHz linewidth, read back by packet, follow linewidth (DR-3)
+     - 5,843
+     - rows at 24 and 30 dB pilot SNR and 100 kHz and 3 MHz linewidth, read back by packet, follow linewidth (DR-3).
+       Residual offsets of 10, -10 and 20 MHz at 300 kHz, each for one block of 512 beats, read row 1, the same row as
+       the generator's twin run with the same noise and no offset (DR-13)
    * - ``packets``
      - 1,034
      - register reads and writes in mid-traffic, tap writes to the row in use, unknown opcodes and addresses,
@@ -65,8 +102,54 @@ amplitude).
      - 978
      - reset in mid-traffic with ``in_valid`` high
 
-The runs take under a second together in Verilator. ``tests/run_lanes.sh`` runs a short case at 30 and 36 lanes
-(DR-4). A copy of a vector file with one expected bit flipped fails the bench in both simulators.
+The 20,496 cycles take 1.1 s of simulation together in Verilator, and the bench check of the sign-off command takes
+about 45 s with the build on four cores. ``tests/run_lanes.sh`` runs a short case at 30 and 36 lanes (DR-4). A copy of a vector
+file with one expected bit flipped fails the bench in both simulators.
+
+Review cases after the freeze
+-----------------------------
+
+We ran the generator with the previous model (``8b65d8e``) and the bench on the frozen RTL (``1902acc``) with the
+new vectors. The frozen RTL gives exactly the previous model's outputs on the new stimulus, so one column serves for
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 26 26
+
+   * - Case
+     - Claim
+     - Previous model and frozen RTL
+     - Current model
+   * - DR-12
+     - ``start_up`` lanes on the constellation
+     - 752 lanes off in 33 beats, up to 43 degrees from the nearest point, from beat 0
+     - none off
+   * - DR-12
+     - ``phase_offsets`` lanes on the constellation
+     - 156 lanes off in 7 beats, from beat 0
+     - none off
+   * - DR-12
+     - ``start_up`` first blocks, row 0
+     - row 3 and ``VARIANCE`` 65,535 in 12 of 13, row 2 and 7,158 in one
+     - row 0, 143 to 737
+   * - DR-13
+     - ``row_select`` offsets, row 1 as without offset
+     - row 3, ``VARIANCE`` 28,169 to 65,535
+     - row 1, 2,128 to 2,855 (2,385 to 2,791 without offset)
+   * - DR-14
+     - ``bubbles`` second stretch, equal with gaps
+     - equal, 41 row changes
+     - equal, 38 row changes
+
+At 162 degrees the first beat after reset was 41 degrees off on the previous model. Every run fails on the frozen RTL
+with the new vectors, because every run now checks the first beats after reset bit for bit. The bench's own
+constellation check fails there too, on 156 lanes in ``phase_offsets`` and 752 in ``start_up``, and the comparison
+without gaps passes.
+
+The return of ``VARIANCE`` and the row to 0 at the first ``in_sof`` came with the fix. A copy of the current model
+without it fails exactly the eight ``start_up`` claims on reads in slots u + 12 and u + 13, and the bench on the RTL
+fails on the vectors of that copy (19 mismatches).
 
 Four-state reset check
 ----------------------

@@ -28,12 +28,13 @@ def command(tag, opcode, address, data=0):
     return tag | (opcode << 8) | (address << 12) | (data << 32)
 
 
-def symbol_beats(lanes, count, seed, amplitude=20, linewidth=0.0, noise=0.0, offset=0.0):
+def symbol_beats(lanes, count, seed, amplitude=20, linewidth=0.0, noise=0.0, offset=0.0, frequency=0.0,
+                 state=cpe_model.PRBS_RESET):
     """Beats of random QPSK with the PRBS pilots on lanes 0 and H, turned by a random-walk phase."""
     generator = random.Random(seed)
     walk = math.sqrt(2.0 * math.pi * linewidth / 31e9)
+    slope = 2.0 * math.pi * frequency / 31e9
     phase = offset
-    state = cpe_model.PRBS_RESET
     beats = []
     for _ in range(count):
         state, bits = cpe_model.prbs_steps(state, 4)
@@ -45,7 +46,7 @@ def symbol_beats(lanes, count, seed, amplitude=20, linewidth=0.0, noise=0.0, off
                 point = (-1 if bits[2] else 1, -1 if bits[3] else 1)
             else:
                 point = (generator.choice((-1, 1)), generator.choice((-1, 1)))
-            phase += generator.gauss(0.0, walk) if walk else 0.0
+            phase += slope + (generator.gauss(0.0, walk) if walk else 0.0)
             turned = complex(*point) * amplitude * complex(math.cos(phase), math.sin(phase))
             values.append((quantize(turned.real + generator.gauss(0.0, noise)),
                            quantize(turned.imag + generator.gauss(0.0, noise))))
@@ -63,6 +64,25 @@ def symbol_outputs(outputs):
 
 def replies(outputs):
     return [entry["out_data"] for entry in outputs if entry["out_valid"] and entry["out_mark"]]
+
+
+def unpack(data, lanes):
+    values = []
+    for lane in range(lanes):
+        word = (data >> (12 * lane)) & 0xFFF
+        values.append((cpe_model.signed(word >> 6, 6), cpe_model.signed(word, 6)))
+    return values
+
+
+def worst_turn(data, lanes):
+    """Largest angle in degrees between a data lane and the nearest QPSK point."""
+    worst = 0.0
+    for lane, (value_i, value_q) in enumerate(unpack(data, lanes)):
+        if lane in (0, lanes // 2):
+            continue
+        angle = math.degrees(math.atan2(value_q, value_i))
+        worst = max(worst, min(abs((angle - corner + 180.0) % 360.0 - 180.0) for corner in (45, 135, -45, -135)))
+    return worst
 
 
 # CHECKS
@@ -232,6 +252,86 @@ def check_reset(lanes=32):
     return "in_ready, discarded slots, held out_data and counters"
 
 
+def check_start_up(lanes=32):
+    """A steady phase of 0.45 turn is derotated from the first beat after reset, with and without an in_sof."""
+    beats = symbol_beats(lanes, 24, seed=19, offset=0.9 * math.pi)
+    worst = []
+    for sof in (0, 1):
+        inputs = [(1, 1, 0, sof if index == 0 else 0, beat) for index, beat in enumerate(beats)]
+        delivered = symbol_outputs(cpe_model.run(lanes, reset_then(inputs)))
+        assert len(delivered) == len(beats), "beats lost"
+        turns = [worst_turn(data, lanes) for data in delivered]
+        assert max(turns) < 3.0, f"beat {turns.index(max(turns))} is {max(turns):.1f} degrees off"
+        worst.append(max(turns))
+    return f"worst {max(worst):.1f} degrees from the first beat"
+
+
+def check_late_sof(lanes=32):
+    """Ten beats whose pilots come from another PRBS state, then the first in_sof: from that beat on the symbols
+    are derotated, and the first block after it gives a small variance."""
+    wrong = cpe_model.prbs_steps(cpe_model.PRBS_RESET, 4 * 1000)[0]
+    early = symbol_beats(lanes, 10, seed=23, offset=-1.7, state=wrong)
+    late = symbol_beats(lanes, 30, seed=29, offset=-1.7)
+    inputs = [(1, 1, 1, 0, command(1, 2, 0x001, 0x20))]
+    inputs += [(1, 1, 0, 0, beat) for beat in early] + [IDLE] * 12
+    inputs += [(1, 1, 1, 0, command(2, 1, 0x008))]
+    inputs += [(1, 1, 0, 1 if index == 0 else 0, beat) for index, beat in enumerate(late)]
+    inputs += [(1, 1, 1, 0, command(3, 1, 0x008)), (1, 1, 1, 0, command(4, 1, 0x009))]
+    outputs = cpe_model.run(lanes, reset_then(inputs))
+
+    delivered = symbol_outputs(outputs)[len(early):]
+    turns = [worst_turn(data, lanes) for data in delivered]
+    assert max(turns) < 3.0, f"beat {turns.index(max(turns))} after the in_sof is {max(turns):.1f} degrees off"
+    before, after, row = [word >> 32 for word in replies(outputs)[1:]]
+    assert before > 1000, f"VARIANCE {before} before the in_sof, expected the wrong pilots to raise it"
+    assert after < 100, f"VARIANCE {after} after the in_sof"
+    assert row >> 2 == 0, f"estimated row {row >> 2} after the in_sof"
+    return f"worst {max(turns):.1f} degrees, VARIANCE {before} before the in_sof and {after} after"
+
+
+def check_slope_variance(lanes=32):
+    """A steady frequency offset alone leaves VARIANCE near 0, where it adds 48 times the squared step."""
+    found = []
+    for frequency in (10e6, -10e6, 30e6):
+        beats = symbol_beats(lanes, 600, seed=31, frequency=frequency)
+        inputs = [(1, 1, 1, 0, command(1, 2, 0x001, 0x80))] + [(1, 1, 0, 0, beat) for beat in beats]
+        inputs += [(1, 1, 1, 0, command(2, 1, 0x008))]
+        value = replies(cpe_model.run(lanes, reset_then(inputs)))[1] >> 32
+        step = 4096.0 * frequency * (lanes // 2) / 31e9
+        assert value < 100, f"VARIANCE {value} at {frequency / 1e6:g} MHz, against {48 * step * step:.0f} for the slope"
+        found.append(value)
+    return f"VARIANCE {found} at 10, -10 and 30 MHz"
+
+
+def check_row_change_bubbles(lanes=32):
+    """With blocks of four beats the row changes often, and gaps after block ends move no change."""
+    beats = symbol_beats(lanes, 400, seed=37, linewidth=1e6, noise=20 / math.sqrt(10 ** 2.0))
+    setup = [(1, 1, 1, 0, command(1, 2, 0x001, 0x20))]
+    for index, threshold in enumerate((1000, 3000, 9000)):
+        setup.append((1, 1, 1, 0, command(2 + index, 2, 0x003 + index, threshold)))
+    plain = setup + [(1, 1, 0, 0, beat) for beat in beats]
+    spaced = list(setup)
+    for index, beat in enumerate(beats):
+        spaced.append((1, 1, 0, 0, beat))
+        if index % 4 == 3:
+            spaced.append((1, 1, 1, 0, command(9, 1, 0x009)))
+            spaced.extend([IDLE] * (index // 4 % 2))
+
+    block = cpe_model.CpeSlice(lanes)
+    changes = 0
+    row = 0
+    outputs = []
+    for entry in reset_then(plain):
+        outputs.append(block.step(*entry))
+        changes += block.row_estimated != row
+        row = block.row_estimated
+    first = symbol_outputs(outputs)
+    second = symbol_outputs(cpe_model.run(lanes, reset_then(spaced)))
+    assert changes >= 30, f"only {changes} row changes"
+    assert first == second, "bubbles moved a row change"
+    return f"{changes} row changes in {len(beats)} beats, equal with gaps after block ends"
+
+
 CHECKS = (
     check_angle,
     check_zero_phase,
@@ -242,6 +342,10 @@ CHECKS = (
     check_registers,
     check_tap_timing,
     check_reset,
+    check_start_up,
+    check_late_sof,
+    check_slope_variance,
+    check_row_change_bubbles,
 )
 
 

@@ -8,9 +8,8 @@ module cpe_slice_tb #(
   localparam int HALF = LANES / 2;
   localparam int LATENCY = 22;
   localparam int RECORD = 24 * LANES + 24;
-  localparam int DEPTH = 4096;
+  localparam int DEPTH = 8192;
   localparam int SHOWN = 12;                  // mismatches printed in full
-  localparam int SETTLE = 8;                  // symbol beats after a reset before the smoother window is full
   localparam real SCAN_PERIOD_NS = 10.0;
 
   // RECORD FIELDS
@@ -35,7 +34,6 @@ module cpe_slice_tb #(
     bit mark;
     bit sof;
     bit [3:0] pilots;                         // b0 to b3 of the beat
-    int since_reset;
   } slot_t;
 
   logic clk = 1'b1;                         // no edge at time 0
@@ -172,7 +170,6 @@ module cpe_slice_tb #(
     bit ready;
     bit data_seen;
     int flush_cycle;
-    int since_reset;
     int amplitude;
     slot_t slot;
 
@@ -229,7 +226,6 @@ module cpe_slice_tb #(
     rst_q = 1'b0;
     data_seen = 1'b0;
     flush_cycle = -1;
-    since_reset = 0;
     prbs = 15'h7FFF;
     prbs_seed = 15'h7FFF;
     last_out_data = '0;
@@ -263,7 +259,6 @@ module cpe_slice_tb #(
       if (!rst_n) begin
         if (rst_q)
           flush_cycle = cycle + 2;
-        since_reset = 0;
         prbs = 15'h7FFF;
         prbs_seed = 15'h7FFF;
       end
@@ -296,7 +291,7 @@ module cpe_slice_tb #(
               report(cycle, "out_mark (order)", bit_text(slot.mark), bit_text(out_mark));
             if (out_sof !== slot.sof)
               report(cycle, "out_sof (order)", bit_text(slot.sof), bit_text(out_sof));
-            if (amplitude != 0 && !slot.mark && slot.since_reset >= SETTLE)
+            if (amplitude != 0 && !slot.mark)
               check_constellation(cycle, amplitude, slot.pilots);
           end
         end else if (in_flight.size() != 0 && in_flight[0].cycle + LATENCY <= cycle) begin
@@ -319,10 +314,14 @@ module cpe_slice_tb #(
       last_out_data = out_data;
 
       // the same symbols without gaps
+      // REWIND on a reference beat starts a new reference instead of adding to the last one.
+      if (checks[REWIND]) begin
+        reference_pointer = 0;
+        if (checks[REFERENCE])
+          reference_beats.delete();
+      end
       if (checks[REFERENCE])
         reference_beats.push_back(out_data);
-      if (checks[REWIND])
-        reference_pointer = 0;
       if (checks[COMPARE_REFERENCE]) begin
         if (reference_pointer >= reference_beats.size())
           report(cycle, "out_data (without gaps)", "a stored beat", "none left");
@@ -345,7 +344,6 @@ module cpe_slice_tb #(
         slot.mark = in_mark;
         slot.sof = in_sof;
         slot.pilots = '0;
-        slot.since_reset = since_reset;
         if (in_mark) begin
           if (in_data[11:8] == 4'd2 && in_data[23:12] == 12'h002)
             prbs_seed = in_data[46:32];
@@ -357,7 +355,6 @@ module cpe_slice_tb #(
             prbs = prbs_step(prbs, value);
             slot.pilots[step] = value;
           end
-          since_reset++;
         end
         in_flight.push_back(slot);
       end

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import cmath
+import collections
 import math
 import os
 import random
@@ -19,6 +20,7 @@ LATENCY = 22
 SYMBOL_RATE = cpe_coefficients.SYMBOL_RATE
 AMPLITUDE = 20                          # per component, so |s| is 28.3 of the 6-bit range
 PRBS_RESET = 0x7FFF
+RESIDUAL_OFFSETS = (10e6, -10e6, 20e6)  # Hz, left after frequency offset estimation
 
 # REGISTER ADDRESSES
 ID = 0x000
@@ -52,6 +54,12 @@ def prbs_steps(state, count):
         state = ((state << 1) | bit) & 0x7FFF
         bits.append(bit)
     return state, bits
+
+
+def pilots_from(state):
+    state, bits = prbs_steps(state, 4)
+    sign = [-1 if bit else 1 for bit in bits]
+    return state, (sign[0], sign[1]), (sign[2], sign[3])
 
 
 def quantize(value):
@@ -135,9 +143,10 @@ class Channel:
 class Beat:
     """One symbol beat as sent, whose pilot lanes are filled in when it is offered."""
 
-    def __init__(self, lanes, channel, rng, sof=False, data_points=None):
+    def __init__(self, lanes, channel, rng, sof=False, data_points=None, source_state=None):
         self.lanes = lanes
         self.sof = sof
+        self.source_state = source_state      # PRBS state of a source that joined mid-frame
         self.samples = channel.samples(lanes)
         if data_points is None:
             data_points = [complex(rng.choice((-1, 1)), rng.choice((-1, 1))) * AMPLITUDE for _ in range(lanes)]
@@ -194,6 +203,14 @@ class Stimulus:
         for _ in range(count):
             self.cycle(1, 0, self.rng.getrandbits(1), self.rng.getrandbits(1), self.junk())
 
+    def gap(self, count, addresses=(ROW, VARIANCE, BEAT_COUNT, FRAME_COUNT)):
+        """count slots that are bubbles or read packets, which move nothing in the phase path."""
+        for _ in range(count):
+            if self.rng.random() < 0.5:
+                self.bubble()
+            else:
+                self.read(self.rng.choice(addresses))
+
     def reset(self, count, offered=None):
         """rst_n low for count cycles. With offered set, the source keeps offering it meanwhile."""
         for _ in range(count):
@@ -203,17 +220,23 @@ class Stimulus:
                 self.offer(offered, single=True, rst_n=0)
 
     def known_pilots(self, sof):
-        state = self.prbs_seed if sof else self.prbs
-        state, bits = prbs_steps(state, 4)
-        sign = [-1 if bit else 1 for bit in bits]
-        return state, (sign[0], sign[1]), (sign[2], sign[3])
+        return pilots_from(self.prbs_seed if sof else self.prbs)
 
     def offer(self, item, single=False, rst_n=1):
         """Offer a beat or packet until it is accepted (or for one cycle with single)."""
         while True:
             if isinstance(item, Beat):
                 state, known_a, known_b = self.known_pilots(item.sof)
-                note = dict(kind="symbol", amplitude=self.amplitude, role=self.role, window=self.window)
+                amplitude = self.amplitude
+                stale = item.source_state is not None and not item.sof
+
+                # A beat with pilots from the wrong PRBS state is not checked, since the block cannot know its pilot
+                # lanes. Every beat from the first in_sof on is checked, because that in_sof invalidates the entries
+                # of these beats and no later beat is smoothed from them.
+                if stale:
+                    _, known_a, known_b = pilots_from(item.source_state)
+                    amplitude = 0
+                note = dict(kind="symbol", amplitude=amplitude, role=self.role, window=self.window, stale=stale)
                 accepted = self.cycle(rst_n if single else 1, 1, 0, int(item.sof), item.render(known_a, known_b), note)
                 if accepted:
                     self.prbs = state
@@ -254,6 +277,14 @@ class Stimulus:
             self.offer(Beat(self.lanes, channel, self.rng, sof=sof,
                             data_points=points() if points else None))
 
+    def joined(self, channel, count, state, pattern=None):
+        """count beats from a source whose PRBS runs on from state, while the block holds its own."""
+        for index in range(count):
+            if pattern is not None:
+                self.gap(pattern(index))
+            self.offer(Beat(self.lanes, channel, self.rng, source_state=state))
+            state, _ = prbs_steps(state, 4)
+
     def idle(self, count):
         self.bubble(count)
 
@@ -264,6 +295,7 @@ def run_model(stimulus):
     outputs = []
     for row in stimulus.rows:
         result = model.step(row["rst_n"], row["valid"], row["mark"], row["sof"], row["data"])
+        result["row"] = model.row_estimated
         outputs.append(result)
     return outputs
 
@@ -287,8 +319,10 @@ def check_flags(stimulus, outputs):
             if note and note["kind"] == "symbol":
                 amplitude = note["amplitude"]
                 role = note["role"]
-                if role == "reference":
+                if role in ("reference", "reference_first"):
                     value |= REFERENCE
+                    if role == "reference_first":
+                        value |= REWIND
                 elif role in ("compare", "compare_first"):
                     value |= COMPARE_REFERENCE
                     if role == "compare_first":
@@ -305,7 +339,6 @@ def constellation_misses(stimulus, outputs, flags):
     """Apply the testbench's own constellation rule to the model, to confirm the tolerance."""
     lanes = stimulus.lanes
     half = lanes // 2
-    misses = 0
     prbs = PRBS_RESET
     seed = PRBS_RESET
     rst_q = 0
@@ -326,25 +359,39 @@ def constellation_misses(stimulus, outputs, flags):
                 known[cycle] = (bits, since_reset)
                 since_reset += 1
         rst_q = row["rst_n"]
+
+    # The beat count since reset and the pilot phase error only describe a miss.
+    result = dict(lanes=0, beats=0, worst=0.0, degrees=0.0, first=None)
     for cycle, (value, amplitude) in enumerate(flags):
         source = cycle - LATENCY
-        if not amplitude or source not in known or known[source][1] < 8:
+        if not amplitude or source not in known:
             continue
-        bits = known[source][0]
+        bits, beat = known[source]
         data = outputs[cycle]["out_data"]
         limit = 1.21 + 0.065 * amplitude
         centre = amplitude * 127.0 / 128.0
+        missed = 0
         for lane in range(lanes):
             in_phase, quadrature = lane_value(data, lane)
             if lane in (0, half):
                 offset = 0 if lane == 0 else 2
                 target = (-centre if bits[offset] else centre, -centre if bits[offset + 1] else centre)
                 error = max(abs(in_phase - target[0]), abs(quadrature - target[1]))
+                turn = math.pi
+                if in_phase or quadrature:
+                    turn = cmath.phase(complex(in_phase, quadrature) / complex(*target))
+                result["degrees"] = max(result["degrees"], abs(math.degrees(turn)))
             else:
                 error = max(abs(abs(in_phase) - centre), abs(abs(quadrature) - centre))
             if error > limit:
-                misses += 1
-    return misses
+                missed += 1
+                result["worst"] = max(result["worst"], error)
+        if missed:
+            result["lanes"] += missed
+            result["beats"] += 1
+            if result["first"] is None:
+                result["first"] = beat
+    return result
 
 
 def replies(stimulus, outputs):
@@ -354,7 +401,9 @@ def replies(stimulus, outputs):
         source = cycle - LATENCY
         if source >= 0 and output["out_valid"] and output["out_mark"]:
             note = stimulus.rows[source]["note"]
-            found.append((note.get("expect") if note else None, decode_reply(output["out_data"])))
+            reply = decode_reply(output["out_data"])
+            reply["slot"] = source
+            found.append((note.get("expect") if note else None, reply))
     return found
 
 
@@ -411,8 +460,40 @@ def bubbles(lanes):
         stimulus.idle(LATENCY + 8)
         stimulus.reset(3)
         stimulus.idle(2)
+
+    # ROW CHANGES AT BLOCK ENDS
+    # Blocks of four beats and thresholds of 1000, 3000 and 9000 make the estimated row move at most block ends.
+    # The first counted beat after reset is beat 4, so blocks end on beats 7, 11, 15 and so on. The last pattern
+    # puts a bubble or read into slot 1, 2, 3, 4 and 5 after successive block ends, in turn.
+    channel = Channel(stimulus.rng, offset_deg=75.0, linewidth=1e6, snr_db=20.0)
+    beats = [Beat(lanes, channel, stimulus.rng, sof=index == 0) for index in range(240)]
+    after_block_end = collections.Counter()
+    for end in range(7, len(beats), 4):
+        after_block_end[end + (end - 7) // 4 % 5 + 1] += 1
+    patterns = [
+        ("reference", lambda index: 0),
+        ("compare", lambda index: 1 if index % 10 == 9 else 0),
+        ("compare", lambda index: 2 if index % 3 == 2 else 0),
+        ("compare", lambda index: after_block_end[index]),
+    ]
+    for role, pattern in patterns:
+        stimulus.write(CONTROL, 0x20)
+        for index, threshold in enumerate((1000, 3000, 9000)):
+            stimulus.write(THRESHOLD1 + index, threshold)
+        if role == "reference":
+            span = [len(stimulus.rows)]
+        for index, beat in enumerate(beats):
+            stimulus.gap(pattern(index))
+            stimulus.role = role + "_first" if index == 0 else role
+            stimulus.offer(beat)
+        stimulus.role = None
+        if role == "reference":
+            span.append(len(stimulus.rows) + LATENCY)
+        stimulus.idle(LATENCY + 8)
+        stimulus.reset(3)
+        stimulus.idle(2)
     finish(stimulus)
-    return stimulus, ["bubbles"]
+    return stimulus, ["bubbles", ("row_changes", span[0], span[1], 20)]
 
 
 def phase_offsets(lanes):
@@ -421,9 +502,11 @@ def phase_offsets(lanes):
     channel = Channel(stimulus.rng)
     start(stimulus)
     stimulus.amplitude = AMPLITUDE
-    for offset, reset_cycles in ((0.0, 1), (30.0, 3), (-100.0, 2), (135.0, 1)):
-        channel.set(offset_deg=offset)
+    for offset, reset_cycles in ((30.0, 1), (-100.0, 3), (135.0, 2), (135.0, 1)):
         stimulus.symbols(channel, 200, sof_first=True, sof_every=64)
+
+        # The beat offered during the reset is the first of the next phase.
+        channel.set(offset_deg=offset)
         pending = Beat(lanes, channel, stimulus.rng, sof=True)
         stimulus.reset(reset_cycles, offered=pending)
         stimulus.offer(pending)
@@ -433,8 +516,119 @@ def phase_offsets(lanes):
     return stimulus, ["constellation"]
 
 
+def start_up(lanes):
+    """Steady phases checked from the first beat after reset, sources that join mid-frame, and the first blocks."""
+    stimulus = Stimulus(lanes, 111)
+    rng = stimulus.rng
+    channel = Channel(rng)
+    start(stimulus)
+    stimulus.amplitude = AMPLITUDE
+
+    # STEADY PHASES
+    # Each phase starts with a reset in mid-traffic, and its first beat is offered during the reset.
+    segments = ((162.0, 1, 0), (179.0, 2, None), (-60.0, 3, 0), (-162.0, 1, 3), (100.0, 2, 0), (-178.0, 1, 7))
+    for number, (offset, reset_cycles, sof_at) in enumerate(segments):
+        channel.set(offset_deg=offset)
+        pending = Beat(lanes, channel, rng, sof=sof_at == 0)
+        stimulus.reset(reset_cycles, offered=pending)
+        stimulus.offer(pending)
+        for index in range(1, 24):
+            if number % 2:
+                stimulus.gap(rng.choice((0, 0, 0, 1, 2)))
+            stimulus.offer(Beat(lanes, channel, rng, sof=index == sof_at))
+
+    # FIRST BLOCKS AFTER RESET
+    # Blocks of 32 beats at 50 kHz without additive noise. The first counted beat is the fifth valid one, and
+    # the reads come 14 beats after the first block ends. A reset discards the 20 slots before it, so each
+    # segment runs on for 22 beats after its reads.
+    labels = []
+    channel.set(linewidth=5e4)
+    for offset, sof_at in ((162.0, 0), (-100.0, None), (20.0, 2)):
+        channel.set(offset_deg=offset)
+        stimulus.reset(2)
+        stimulus.write(CONTROL, 0x50)
+        reads = (sof_at or 0) + 4 + 32 + 14
+        for index in range(reads):
+            stimulus.offer(Beat(lanes, channel, rng, sof=index == sof_at))
+        label = f"reset at {offset:g} degrees"
+        stimulus.read(VARIANCE, expect=("first_variance", label))
+        stimulus.read(ROW, expect=("first_row", label))
+        labels.append(label)
+        stimulus.symbols(channel, LATENCY)
+
+    # SOURCES THAT JOIN MID-FRAME
+    # One to ten beats carry pilots from a later state of the frame than the block holds, then the first in_sof.
+    # Gaps before that in_sof beat place it in every slot of the lookahead of the beats before it.
+    for count in range(1, 11):
+        channel.set(offset_deg=rng.uniform(-180.0, 180.0))
+        stimulus.reset(rng.choice((1, 2, 3)))
+        stimulus.write(CONTROL, 0x50)
+        state, _ = prbs_steps(PRBS_RESET, 4 * rng.randint(8, 4000))
+        inner = (lambda index: rng.choice((0, 0, 1, 2))) if count <= 5 else None
+        stimulus.joined(channel, count, state, pattern=inner)
+        before = (count - 1) % 5
+
+        # An in_sof on a packet is ignored, so it must not count as the first one.
+        if count == 3:
+            stimulus.packet(READ, FRAME_COUNT, sof=1)
+            before -= 1
+        stimulus.gap(before)
+        for index in range(4 + 32 + 14):
+            if 0 < index < 6:
+                stimulus.gap(rng.choice((0, 0, 1, 2, 3)))
+            stimulus.offer(Beat(lanes, channel, rng, sof=index == 0))
+        label = f"{count} beat{'s' if count > 1 else ''} before the in_sof"
+        stimulus.read(VARIANCE, expect=("first_variance", label))
+        stimulus.read(ROW, expect=("first_row", label))
+        labels.append(label)
+        stimulus.symbols(channel, LATENCY)
+
+    # ROW FROM WRONG PILOTS AT THE FIRST IN_SOF
+    # Blocks of four beats, so the beats from another PRBS state end a block on their eighth. The first in_sof
+    # beat u returns VARIANCE and the row to 0 at the end of cycle u + 12, and the reads after it fall in slots
+    # u + 10 to u + 13. In the last two cases the eighth beat sits in slot u - 1, so its block lands in cycle
+    # u + 11, one cycle before the restart.
+    # Wrong pilots raise the estimate only now and then, since the slope term takes out most of their random
+    # walk and a block of four beats gives no usable estimate. The source states are ones whose block reads
+    # row 3, which the claims confirm.
+    restart_reads = 0
+    cases = (("far", (VARIANCE, ROW), 1008), ("far", (ROW, VARIANCE), 1003),
+             ("neighbour", (VARIANCE, ROW), 1000), ("neighbour", (ROW, VARIANCE), 1000))
+    for number, (placing, order, beats_ahead) in enumerate(cases):
+        label = f"case {number + 1}, block end {placing}"
+        channel.set(offset_deg=rng.uniform(-180.0, 180.0))
+        stimulus.reset(rng.choice((1, 2, 3)))
+        stimulus.write(CONTROL, 0x20)
+        state, _ = prbs_steps(PRBS_RESET, 4 * beats_ahead)
+        if placing == "neighbour":
+            stimulus.joined(channel, 8, state)
+        else:
+            # 12 slots after the eighth beat, the first read that shows its block
+            stimulus.joined(channel, 10, state)
+            stimulus.bubble(9)
+            stimulus.read(ROW, expect=("restart", label, None, "high"))
+            restart_reads += 1
+        stimulus.symbols(channel, 10, sof_first=True)
+        for offset in range(10, 14):
+            landed = offset == 11 or (offset == 10 and placing == "far")
+            stimulus.read(order[offset % 2], expect=("restart", label, offset, "high" if landed else "zero"))
+            restart_reads += 1
+        stimulus.symbols(channel, LATENCY)
+
+    stimulus.amplitude = 0
+    finish(stimulus)
+    return stimulus, ["constellation", "sof_positions", ("first_blocks", labels), ("restart", restart_reads)]
+
+
 def row_select(lanes):
-    """Estimated row against linewidth at two pilot SNRs, with a short block written by packet."""
+    """Estimated row against linewidth at two pilot SNRs, with a short block written by packet, and against
+    residual frequency offsets beside a twin run without them."""
+    stimulus = row_select_stimulus(lanes, RESIDUAL_OFFSETS)
+    twin = row_select_stimulus(lanes, [0.0] * len(RESIDUAL_OFFSETS))
+    return stimulus, ["rows", ("twin", twin)]
+
+
+def row_select_stimulus(lanes, offsets):
     stimulus = Stimulus(lanes, 104)
     channel = Channel(stimulus.rng, offset_deg=10.0)
     block = 1 << 8
@@ -468,8 +662,32 @@ def row_select(lanes):
         stimulus.symbols(channel, 1)
         stimulus.read(VARIANCE)
     stimulus.symbols(channel, 8)
+
+    # RESIDUAL FREQUENCY OFFSETS
+    # 300 kHz is the linewidth of row 1, and blocks of 512 beats keep every estimate well inside that row. After
+    # the reset the first counted beat is beat 4, so each offset holds for exactly one block. The twin run has
+    # the same noise with no offset.
+    stimulus.reset(2)
+    stimulus.write(CONTROL, 0x90)
+    block = 1 << 9
+    label = None
+    for snr_db in (24.0, 30.0):
+        for offset, frequency in zip(RESIDUAL_OFFSETS, offsets):
+            channel.set(linewidth=3e5, frequency=frequency, snr_db=snr_db)
+            if label is None:
+                stimulus.symbols(channel, 4)
+            stimulus.symbols(channel, 20)
+            if label is not None:
+                stimulus.read(VARIANCE, expect=("offset_variance", label))
+                stimulus.read(ROW, expect=("offset_row", 1, label))
+            stimulus.symbols(channel, block - 20)
+            label = f"{offset / 1e6:+g} MHz at {snr_db:g} dB"
+    stimulus.symbols(channel, 20)
+    stimulus.read(VARIANCE, expect=("offset_variance", label))
+    stimulus.read(ROW, expect=("offset_row", 1, label))
+    stimulus.symbols(channel, 4)
     finish(stimulus)
-    return stimulus, ["rows"]
+    return stimulus
 
 
 def packets(lanes):
@@ -722,6 +940,7 @@ RUNS = {
     "workload": workload,
     "bubbles": bubbles,
     "phase_offsets": phase_offsets,
+    "start_up": start_up,
     "row_select": row_select,
     "packets": packets,
     "sof_restarts": sof_restarts,
@@ -734,38 +953,152 @@ LANE_RUNS = {"lanes30": 30, "lanes36": 36}
 
 
 # GENERATION-TIME CHECKS
+def sof_positions(stimulus):
+    """(k, m) for each beat sent before the first in_sof: that in_sof beat is slot k after it and the m-th beat."""
+    rows = stimulus.rows
+    found = set()
+    for cycle, row in enumerate(rows):
+        note = row["note"]
+        if not (note and note.get("stale")):
+            continue
+        beats = 0
+        for slot in range(1, 6):
+            later = rows[cycle + slot]
+            if later["note"] and later["note"]["kind"] == "symbol":
+                beats += 1
+                if later["sof"]:
+                    found.add((slot, beats))
+                    break
+    return found
+
+
+def first_sof_slots(stimulus):
+    """For every slot, the slot of the first in_sof beat since the last reset, or None before it."""
+    first = None
+    found = []
+    for cycle, row in enumerate(stimulus.rows):
+        if not row["rst_n"]:
+            first = None
+        note = row["note"]
+        if first is None and note and note["kind"] == "symbol" and row["sof"]:
+            first = cycle
+        found.append(first)
+    return found
+
+
+def read_pairs(stimulus, outputs, variance_kind, row_kind):
+    """VARIANCE and estimated row of each labelled pair of reads."""
+    found = {}
+    for expect, reply in replies(stimulus, outputs):
+        if expect and expect[0] == variance_kind:
+            found[expect[-1]] = [reply["value"], None]
+        elif expect and expect[0] == row_kind:
+            found[expect[-1]][1] = (reply["value"] >> 2) & 3
+    return found
+
+
 def confirm(name, stimulus, outputs, flags, claims):
     problems = []
     for claim in claims:
-        if claim == "bubbles":
+        kind = claim[0] if isinstance(claim, tuple) else claim
+        if kind == "bubbles":
             stored = []
             pointer = 0
             for (value, _), output in zip(flags, outputs):
-                if value & REFERENCE:
-                    stored.append(output["out_data"])
                 if value & REWIND:
                     pointer = 0
+                    if value & REFERENCE:
+                        stored = []
+                if value & REFERENCE:
+                    stored.append(output["out_data"])
                 if value & COMPARE_REFERENCE:
                     if pointer >= len(stored) or stored[pointer] != output["out_data"]:
                         problems.append(f"beat {pointer} differs from the run without gaps")
                     pointer += 1
             if not stored:
                 problems.append("no reference beats")
-        elif claim == "constellation":
+        elif kind == "constellation":
             misses = constellation_misses(stimulus, outputs, flags)
-            if misses:
-                problems.append(f"{misses} lanes off the constellation")
-        elif claim == "rows":
+            if misses["lanes"]:
+                problems.append(f"{misses['lanes']} lanes off the constellation in {misses['beats']} beats, from "
+                                f"beat {misses['first']} after a reset, worst {misses['worst']:.1f} LSB, pilot phase "
+                                f"error up to {misses['degrees']:.1f} degrees")
+        elif kind == "rows":
             for expect, reply in replies(stimulus, outputs):
                 if expect and expect[0] == "row" and (reply["value"] >> 2) & 3 != expect[1]:
                     problems.append(f"ROW reads {reply['value']:#x}, expected estimated row {expect[1]}")
-        elif claim == "unclamped":
+        elif kind == "unclamped":
             for expect, reply in replies(stimulus, outputs):
                 if expect and expect[0] == "unclamped" and not 4096 <= reply["value"] < 65535:
                     problems.append(f"VARIANCE reads {reply['value']:#x}, expected a large value below the clamp")
-        elif isinstance(claim, tuple) and claim[0] == "turns":
+        elif kind == "turns":
             if claim[1] < 3 * 16:
                 problems.append(f"carrier moved only {claim[1]:.1f} turns")
+        elif kind == "sof_positions":
+            missing = [(slot, beat) for slot in range(1, 6) for beat in range(1, slot + 1)
+                       if (slot, beat) not in sof_positions(stimulus)]
+            if missing:
+                problems.append(f"in_sof beat never in lookahead slot and beat {missing}")
+        elif kind == "first_blocks":
+            limit = cpe_coefficients.default_thresholds()[0]
+            found = read_pairs(stimulus, outputs, "first_variance", "first_row")
+            if sorted(found) != sorted(claim[1]):
+                problems.append(f"{len(found)} of {len(claim[1])} first-block reads came back")
+            for label, (variance, row) in found.items():
+                if row != 0 or not 0 < variance < limit:
+                    problems.append(f"first block, {label}: estimated row {row}, VARIANCE {variance}, expected row 0 "
+                                    f"and VARIANCE from 1 to {limit - 1}")
+        elif kind == "restart":
+            first_sof = first_sof_slots(stimulus)
+            limit = cpe_coefficients.default_thresholds()[0]
+            reads = 0
+            for expect, reply in replies(stimulus, outputs):
+                if not (expect and expect[0] == "restart"):
+                    continue
+                _, label, offset, wanted = expect
+                reads += 1
+                sof = first_sof[reply["slot"]]
+                placed = None if sof is None else reply["slot"] - sof
+                where = "before the in_sof" if offset is None else f"in slot u + {offset}"
+                register = "VARIANCE" if reply["address"] == VARIANCE else "ROW"
+                value = reply["value"]
+                if placed != offset:
+                    problems.append(f"{label}: {register} read {where} landed in slot u + {placed}")
+                if wanted == "zero":
+                    good = value == 0
+                    meaning = "0"
+                elif register == "VARIANCE":
+                    good = value >= limit
+                    meaning = f"{limit} or more"
+                else:
+                    good = (value >> 2) & 3 > 0
+                    meaning = "an estimated row above 0"
+                if not good:
+                    problems.append(f"{label}: {register} read {where} returns {value:#x}, expected {meaning}")
+            if reads != claim[1]:
+                problems.append(f"{reads} of {claim[1]} reads around the first in_sof came back")
+        elif kind == "twin":
+            twin = claim[1]
+            plain = read_pairs(twin, run_model(twin), "offset_variance", "offset_row")
+            shifted = read_pairs(stimulus, outputs, "offset_variance", "offset_row")
+            if sorted(shifted) != sorted(plain) or len(shifted) != 2 * len(RESIDUAL_OFFSETS):
+                problems.append(f"{len(shifted)} offset reads came back, {len(plain)} without the offsets")
+            for expect, reply in replies(stimulus, outputs):
+                if not (expect and expect[0] == "offset_row"):
+                    continue
+                label = expect[2]
+                without = plain.get(label, [None, None])
+                if shifted[label][1] != expect[1] or without[1] != expect[1]:
+                    problems.append(f"{label}: estimated row {shifted[label][1]} (VARIANCE {shifted[label][0]}), "
+                                    f"without the offset row {without[1]} (VARIANCE {without[0]}), "
+                                    f"expected row {expect[1]}")
+        elif kind == "row_changes":
+            _, first, last, least = claim
+            rows = [output["row"] for output in outputs[first:last]]
+            changes = sum(1 for old, new in zip(rows, rows[1:]) if old != new)
+            if changes < least:
+                problems.append(f"the run without gaps changes the estimated row {changes} times, expected {least} "
+                                f"or more")
     for problem in problems:
         print(f"{name}: {problem}", file=sys.stderr)
     return not problems
