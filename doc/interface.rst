@@ -390,5 +390,7 @@ Order on shared resources
 * A ``TAP`` write and the smoother's read of the same row can meet in one cycle. The smoother then uses the old value; the slot
   rule above gives the exact split.
 * A row change at a block end and a ``FORCE_ROW`` write can meet in one cycle. The row in use is then taken from both as written.
+* A block end and the return to 0 at the first ``in_sof`` after a reset never meet in one cycle, because that beat is not
+  counted. A block that ends on the beat before it is reported for one cycle, in slot ``u + 11`` of the ``in_sof`` beat ``u``.
 * The delay line writes and reads different words in every cycle (the read offset is 14 words), so no read meets a write of the
   same word.
