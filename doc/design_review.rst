@@ -5,6 +5,10 @@ The plan of the slice was reviewed before any design work by reviewers who had o
 concrete cases through it and reported the faults below, each with the case that shows it. The plan was fixed before the RTL
 was written, and no requirement was eased. The last column names the test or run that covers each fix.
 
+A second review of the plan, after the RTL freeze, gave DR-12 to DR-14, and all three held for the plan. Each case was turned
+into a test and run on the frozen design first. DR-12 and DR-13 failed there and were fixed in the specification, the model
+and the RTL. The frozen design already met DR-14, which now has its own test.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 10 34 28 22
@@ -88,3 +92,27 @@ was written, and no requirement was eased. The last column names the test or run
      - Three loops are listed: the unwrap register and two block accumulators with two-operand adds, placed together, LVT
        allowed.
      - Placed timing report of the three loop paths at SS.
+   * - DR-12
+     - serious
+     - Reset cleared the window, and the zeros were used as past pilots. With a steady carrier phase of 0.45 turn, the first
+       beat after reset was derotated 41 degrees off in its worst lane. Pilots taken before the first ``in_sof``, compared
+       with the wrong PRBS values, polluted the window and the variance sums in the same way.
+     - A valid bit for every window entry, cleared by reset and by the first ``in_sof`` after it. Invalid entries take the
+       oldest valid phase, only beats with four valid predecessors enter the variance sums, and that ``in_sof`` restarts the
+       block.
+     - Run ``start_up``, and the constellation check from the first beat after every reset in every run.
+   * - DR-13
+     - serious
+     - The difference at spacings 7 and 1 cancels white angle noise but not a steady phase slope, which adds 48 times its
+       square. A 10 MHz residual offset at 200 kHz linewidth raised ``VARIANCE`` from 1,775 to 28,573 and chose row 3
+       instead of row 1.
+     - The sum of increments over the block gives the mean slope, and 48 times its square is taken off before the
+       thresholds.
+     - Run ``row_select``, with residual offsets at low linewidth and two SNRs.
+   * - DR-14
+     - moderate
+     - With the new row applied a fixed number of cycles after the block end while the smoother works five slots behind,
+       bubbles in the lookahead would change which beats use the new row.
+     - The variance and the smoother take beats in slot order, and the row of a block end is in use from the cycle in
+       which the smoother reads it for the block-ending beat, so the change falls between the same two beats.
+     - Run ``bubbles``, with short blocks, frequent row changes and gaps after block ends.

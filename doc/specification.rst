@@ -136,9 +136,11 @@ Sizes
   ``LANES = 30`` and 32, nine at 34 and 36 (408 of 414 bits used). The words are 32 deep and the data wait 14 cycles in them.
 * The accumulators need 39 bits: a squared difference is at most 2\ :sup:`22`, two of them are added per beat, and a block is at
   most 2\ :sup:`15` beats.
-* ``M`` needs 29 bits, since ``e`` is at most 4,096 in magnitude. ``F`` is held as a 15-bit magnitude, limited at 32,767,
-  which leaves ``VARIANCE`` exact: ``Q`` is then at least 12.5 million, above 2\ :sup:`22`, the largest mean square difference,
-  so ``V`` is negative with or without the limit. ``F``\ :sup:`2` takes 30 bits and ``Q`` 24.
+* ``M`` needs 29 bits, since ``e`` is at most 4,096 in magnitude. ``F`` is limited to 15 bits and a sign. While a block
+  holds at most 2\ :sup:`B` beats the limit changes nothing, because ``Q`` is then at least 12.5 million, above 2\ :sup:`22`,
+  the largest mean square difference, so ``V`` is negative either way. Only a block that ``BLOCK_LOG2`` shortens in
+  mid-block can hold more beats, and its estimate means little. ``F``\ :sup:`2` takes 30 bits and ``Q`` 24. The mean
+  square difference is held to 25 bits, which cannot change ``VARIANCE`` because ``Q`` stays below 2\ :sup:`24`.
 * Relative phases in the smoother are clamped to 14 bits (plus and minus a turn and a half). A 14 x 10 product and a sum of
   eight fit in 27 bits.
 * ``G = ceil(LANES / 8)`` groups: four at ``LANES = 30`` and 32, five at 34 and 36.
@@ -195,13 +197,15 @@ L-shaped core, one margin (1.08 um) inside the die and outside the notch.
 
 * The core area is (cell area + SRAM area) / 0.53, with every flop counted as the scan flop that replaces it. With
   ``m`` the margin, the L has the area (W - 2m)(H - 2m) - WH/4, which is solved for W and rounded up to two sites.
-* At ``LANES = 36`` (run place-36) the cells take 6,938 um2 and the nine SRAMs 919 um2, so the L needs
-  (6,938 + 919) / 0.53 = 14,825 um2. Rounding to the site grid gives a die of 165.780 x 124.740 um and an L of
-  14,887 um2, 52.8% full at the start (the floorplan check, which counts the netlist after the scan swap, reads
-  52.88%). The plan's first estimate, 152 x 114 um, assumed 6,000 um2 of cells.
-* The RTL was frozen at commit ``1902acc``, and the outline with it: W = 165.780 um, H = 124.740 um, the notch
-  x > 82.890 um and y > 62.370 um, and the core one margin inside the die (1.080 to 164.700 um by 1.080 to
-  123.660 um). The flow settings hold these figures, and sign-off holds the die to them. From the freeze on, an RTL
+* At ``LANES = 36`` (run place-36) the cells took 6,938 um2 and the nine SRAMs 919 um2, so the L needed
+  (6,938 + 919) / 0.53 = 14,825 um2. Rounding to the site grid gave a die of 165.780 x 124.740 um, 52.88% full at
+  the start. The plan's first estimate, 152 x 114 um, assumed 6,000 um2 of cells.
+* The RTL was frozen at commit ``1902acc`` with that outline. The fixes for DR-12 and DR-13 (commit ``3762bbb``) added
+  about 2,000 cells and 255 um2, which would have started the frozen outline 54.7% full. The RTL was frozen again at
+  ``3762bbb`` and the outline fixed again from it: the cells take 7,207 um2, the L needs (7,207 + 919) / 0.53 =
+  15,332 um2, and rounding gives W = 168.480 um, H = 126.360 um and an L of 15,335 um2 (53.0%). The notch is
+  x > 84.240 um and y > 63.180 um, and the core lies one margin inside the die (1.080 to 167.400 um by 1.080 to
+  125.280 um). The flow settings hold these figures, and sign-off holds the die to them. From the freeze on, an RTL
   change needs a reason from a report, a review or a failing test.
 
 Placement follows the data flow from west to east:
@@ -214,7 +218,7 @@ Placement follows the data flow from west to east:
   centred on the height of lane ``LANES/2`` and spread over its whole height, so the north-west quarter carries its
   share.
 * The SRAMs stand in two lane-ordered columns on the east side of the west half, with channels of at least 5 um
-  (5.42 um at place-36). The west column faces its pins west and the east column east, each toward its logic, with
+  (5.42 um at place-36 and in the routed layout). The west column faces its pins west and the east column east, each toward its logic, with
   the write and read registers beside the pins.
 * The rotators lie in the south-east quarter in lane order, with the output registers along the east edge. Those
   that do not fit spill west along the south edge, not north.

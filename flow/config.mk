@@ -41,14 +41,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_
                                  DHL*_ASAP7* DLL*_ASAP7* SDFL*_ASAP7* ICG*_ASAP7*
 
 # FLOORPLAN
-# The outline was frozen with the RTL: outline.tcl sized it from the frozen netlist at 53% over the L-shaped core
-# (W = 165.780, H = 124.740, the notch x > 82.890 and y > 62.370), and now only reports the utilization.
+# The outline is fixed with the RTL: outline.tcl sized it from the frozen netlist at 53% over the L-shaped core
+# (W = 168.480, H = 126.360, the notch x > 84.240 and y > 63.180), and now only reports the utilization.
 
 export CORE_UTILIZATION_TARGET = 53
 export CORE_ASPECT_RATIO       = 0.75
 export CORE_MARGIN             = 1.08
-export DIE_AREA                = 0 0 165.780 124.740
-export CORE_AREA               = 1.080 1.080 164.700 123.660
+export DIE_AREA                = 0 0 168.480 126.360
+export CORE_AREA               = 1.080 1.080 167.400 125.280
 export NOTCH_CHANNEL           = 3.0
 export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -105,10 +105,10 @@ export PLACE_DENSITY_LB_ADDON            = 0.10
 export TNS_END_PERCENT                   = 100
 export POST_DETAIL_PLACE_TCL             = $(FLOW_SCRIPTS)/placed.tcl
 
-# Registers that close one-cycle loops (the unwrap register and the two variance accumulators), each reported on
-# its own after placement.
+# Registers that close one-cycle loops (the unwrap register, the two variance accumulators and the increment sum),
+# each reported on its own after placement.
 export LOOP_REGISTERS = u_phase_path.u_unwrap.unwrapped* u_phase_path.u_variance.accumulator1* \
-                        u_phase_path.u_variance.accumulator7*
+                        u_phase_path.u_variance.accumulator7* u_phase_path.u_variance.step_sum*
 
 # CLOCK TREE
 # The tree is built of BUFx12 with its wires estimated on M5. The SRAMs are off the tree while it is built and are
@@ -124,7 +124,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC            = $(SDC_FILE)
 export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_R
 export SRAM_CLOCK_LEAD        = 25
-export HOLD_SLACK_MARGIN      = 5
+
+# Hold is repaired to 12 ps on estimated wires. Extraction takes about 6 ps of it, and the rest covers hold at the
+# top, which flat timing reads a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN      = 12
 
 # The stock metrics time every path from the clock port, which never ends where scan_mode selects the clock ahead
 # of the reference pin of the port delays. The hooks write their own timing reports instead.

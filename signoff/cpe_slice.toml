@@ -49,10 +49,10 @@ workload = "test=workload"
 
 [[goal]]
 figure = "die_width_um"
-min = 165.77
-max = 165.79
+min = 168.47
+max = 168.49
 
 [[goal]]
 figure = "die_height_um"
-min = 124.73
-max = 124.75
+min = 126.35
+max = 126.37
