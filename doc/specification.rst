@@ -202,8 +202,10 @@ L-shaped core, one margin (1.08 um) inside the die and outside the notch.
   the start. The plan's first estimate, 152 x 114 um, assumed 6,000 um2 of cells.
 * The RTL was frozen at commit ``1902acc`` with that outline. The fixes for DR-12 and DR-13 (commit ``3762bbb``) added
   about 2,000 cells and 255 um2, which would have started the frozen outline 54.7% full. The RTL was frozen again at
-  ``3762bbb`` and the outline fixed again from it: the cells take 7,207 um2, the L needs (7,207 + 919) / 0.53 =
-  15,332 um2, and rounding gives W = 168.480 um, H = 126.360 um and an L of 15,335 um2 (53.0%). The notch is
+  ``3762bbb`` and the outline fixed again. It was sized from the netlist of those fixes before their last four flops
+  (the return of ``VARIANCE`` and the row to 0) were added: the cells took 7,207 um2, the L needed (7,207 + 919) / 0.53
+  = 15,332 um2, and rounding gave W = 168.480 um, H = 126.360 um and an L of 15,335 um2. At ``3762bbb`` the cells take
+  7,221 um2 and the floorplan check reads 53.21%. The notch is
   x > 84.240 um and y > 63.180 um, and the core lies one margin inside the die (1.080 to 167.400 um by 1.080 to
   125.280 um). The flow settings hold these figures, and sign-off holds the die to them. From the freeze on, an RTL
   change needs a reason from a report, a review or a failing test.

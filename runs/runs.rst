@@ -153,3 +153,47 @@ paths rest on the macro's typical view.
      - 0 (DRC and router)
      - 7,562 (cells, sign-off's count)
      - signoff_first
+   * - hold-12
+     - ``1902acc``
+     - 36
+     - slack and electrical on a layout with hold repaired to 12 ps
+     - +23.7
+     - 0
+     - +6.0
+     - not recorded
+     - not checked
+     - not recorded
+     - review_fixes
+   * - review-route-0
+     - ``3762bbb`` less four flops
+     - 36
+     - GDS on the frozen outline
+     - +13.0 (flow estimate)
+     - 0
+     - +3.0 (flow estimate)
+     - not recorded
+     - 0 (router)
+     - starting utilization 54.69%
+     - review_fixes
+   * - review-route-1
+     - ``3762bbb`` less four flops
+     - 36
+     - GDS on the outline fixed again; slack and electrical
+     - +30.4
+     - 0
+     - +7.6
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - review_fixes
+   * - signoff-5
+     - ``3762bbb``
+     - 36
+     - SIGNOFF PASS by make signoff, outline fixed again, hold repaired to 12 ps
+     - +27.9
+     - 0
+     - +9.6
+     - 0 (first global route)
+     - 0 (DRC and router)
+     - 7,964 (cells, sign-off's count)
+     - review_fixes
