@@ -68,7 +68,8 @@ The test command (run by CI) is:
 
 It checks the model and the generated files, runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the 30 and 36 lane runs, the four-state reset check, and the flow through placement with its guards, the
-equivalence of the placed netlist and the early sign-off run in both modes. A clean run took about 10 minutes.
+equivalence of the placed netlist and the early sign-off run in both modes. A clean run took about 7 minutes
+(`.ci/run` on a clean clone at `1a26126`).
 
 `make route` builds the routed layout and GDS, `make own-checks` runs the project's own checks on it, and `make
 signoff` does all of that and runs the full sign-off (about 25 minutes).
