@@ -87,3 +87,8 @@ min = 30
 figure = "beats_per_cycle"          # throughput scales with the lane count
 value = "bench_symbols_per_cycle / bench_lanes"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 168.480 x 126.360 um, 53% starting utilization
+min = 21284
+max = 21294
