@@ -66,7 +66,8 @@
       "+test=sof_restarts",
       "+test=phase_wrap",
       "+test=saturation",
-      "+test=reset_traffic"
+      "+test=reset_traffic",
+      "+test=block_shorten"
     ],
     "timescale": "1ns/1ps"
   },

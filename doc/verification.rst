@@ -44,6 +44,12 @@ sends with pilots from a PRBS state other than the block's own (a source that jo
 because the block cannot know its pilot lanes. Every beat from the first ``in_sof`` after the reset on is checked,
 since that ``in_sof`` invalidates the earlier window entries and no later beat is smoothed from them.
 
+The simulation model of the register file (``tb/macros/fakeregfile_32x46.sv``) checks its own clock pins in every
+run, on the RTL and on both netlists. Both pins of every macro take the core clock, so ``wclk`` and ``rclk`` must rise
+in the same time step. The model compares the times of their last rising edges 1 ps after each edge, when both
+have risen in whatever order the simulator chose, and ends the run with BENCH FAIL when they differ. The first
+edge is not checked, because a netlist from a random start may settle one clock net at time 0.
+
 The generator checks claims on the model's outputs before it writes a file, and fails when one does not hold. The
 claims are listed with the runs below. ``python3 tests/gen_cases.py --check`` also fails on a stale vector file.
 
@@ -101,10 +107,20 @@ claims are listed with the runs below. ``python3 tests/gen_cases.py --check`` al
    * - ``reset_traffic``
      - 978
      - reset in mid-traffic with ``in_valid`` high
+   * - ``block_shorten``
+     - 289
+     - ``BLOCK_LOG2`` writes that end blocks of the reset length at 13 to 46 beats, where the new value gives
+       blocks of 1 to 8. No symbol beat falls in the six slots before a write, so the whole block runs under the
+       old value. Four blocks at offsets of 150 to 400 MHz reach a mean square difference of 1.09 to 1.81 times
+       2\ :sup:`25`, the limit that the datapath holds it to, and read a clamped ``VARIANCE``. One of them would
+       read 0 if the mean wrapped at the limit instead. A fifth block, at 1 MHz linewidth, stays below the limit
+       and reads 20,635
 
-The 20,496 cycles take 1.1 s of simulation together in Verilator, and the bench check of the sign-off command takes
-about 45 s with the build on four cores. ``tests/run_lanes.sh`` runs a short case at 30 and 36 lanes (DR-4). A copy of a vector
-file with one expected bit flipped fails the bench in both simulators.
+The 20,785 cycles take 1.4 s of simulation together in Verilator, and the bench check of the sign-off command takes
+about 45 s with the build on four cores. In the project's own simulator ``block_shorten``, ``workload``,
+``phase_offsets``, ``start_up`` and ``reset_traffic`` pass in 0.4 to 0.6 s each. ``tests/run_lanes.sh`` runs a
+short case at 30 and 36 lanes (DR-4). A copy of a vector file with one expected bit flipped fails the bench in both
+simulators.
 
 Review cases after the freeze
 -----------------------------
@@ -165,9 +181,19 @@ Sign-off checks on the RTL
 
 ``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks. On the RTL of ``1902acc``
 (run ``ci_function``) the runs reached 99.5% of lines and 99.2% of branches, and caught 29 of 30 mutants and 20 of 20
-in control logic. One mutant survives every draw so far: the write clock of
+in control logic. One mutant survived every draw: the write clock of
 one SRAM inverted. The macro then writes the same word half a cycle early, and since no read meets a write of the
-same word within 14 cycles, no port can show it in a zero-delay simulation. We list it and have no test for it.
+same word within 14 cycles, no port can show it in a zero-delay simulation. Coverage missed one branch, the limit
+of the mean square difference in ``cpe_variance``.
+
+We added the clock check of the register file model and the ``block_shorten`` run for these two. On the RTL of
+``3bc2e49`` (run ``verif_mutants``) the runs reach 100% of 466 lines and of 171 branches, and catch 30 of 30
+mutants and 20 of 20 in control logic. The write clock mutant was drawn on one macro and failed its first run at
+the first rising edge of ``rclk`` after the inverted ``wclk``. A copy of the project with ``wclk`` inverted in the
+SRAM wrapper fails all twelve runs at 0.472 ns, in Verilator and in the project's own simulator. A copy in which
+the mean wraps at 2\ :sup:`25` instead of holding fails ``block_shorten`` with 33 mismatches and passes the other
+eleven runs. The gate-level check passes every run on the synthesized and the final netlist, where each macro's
+two clock pins share one net.
 
 Own checks on the layout
 ------------------------

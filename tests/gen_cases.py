@@ -21,6 +21,7 @@ SYMBOL_RATE = cpe_coefficients.SYMBOL_RATE
 AMPLITUDE = 20                          # per component, so |s| is 28.3 of the 6-bit range
 PRBS_RESET = 0x7FFF
 RESIDUAL_OFFSETS = (10e6, -10e6, 20e6)  # Hz, left after frequency offset estimation
+MEAN_LIMIT = 1 << 25                    # the datapath holds the mean square difference below this
 
 # REGISTER ADDRESSES
 ID = 0x000
@@ -298,6 +299,17 @@ def run_model(stimulus):
         result["row"] = model.row_estimated
         outputs.append(result)
     return outputs
+
+
+def block_ends(stimulus):
+    """(D, E, B) of every block that ended, from the model's record of each slot."""
+    model = CpeSlice(stimulus.lanes)
+    records = []
+    for row in stimulus.rows:
+        model.step(row["rst_n"], row["valid"], row["mark"], row["sof"], row["data"])
+        if model.slots:
+            records.append(model.slots[-1])
+    return [record.block for record in records if record.block is not None]
 
 
 def check_flags(stimulus, outputs):
@@ -919,6 +931,37 @@ def gaps(lanes):
     return stimulus, []
 
 
+def block_shorten(lanes):
+    """BLOCK_LOG2 writes that end long blocks early, most of them on squares large enough to reach the limit of
+    the mean square difference."""
+    stimulus = Stimulus(lanes, 112)
+    channel = Channel(stimulus.rng, offset_deg=-60.0)
+    start(stimulus)
+
+    # Each block runs under the reset BLOCK_LOG2 of 10 until a write shortens it. The block counter reads B in
+    # cycle t + 8, so a write in slot w applies to every beat from slot w - 6 on. Six idle slots before the write
+    # keep the whole block under the old B, and the next beat ends it with far more than 2^B beats in it.
+    # Offsets of 150 MHz and more saturate the spacing-7 differences, so each beat adds nearly 2^23 to D. The
+    # first case stays below the limit and reads an unclamped VARIANCE.
+    cases = ((0.0, 1e6, 24, 0x30), (150e6, 0.0, 16, 0x00), (-150e6, 0.0, 30, 0x10), (400e6, 3e5, 45, 0x20),
+             (250e6, 0.0, 12, 0x00))
+    for frequency, linewidth, beats, control in cases:
+        channel.set(frequency=frequency, linewidth=linewidth)
+        stimulus.symbols(channel, beats)
+        stimulus.idle(6)
+        stimulus.write(CONTROL, control)
+        stimulus.symbols(channel, 1)
+        stimulus.idle(11)
+        stimulus.read(VARIANCE)
+        stimulus.read(ROW)
+        stimulus.read(ERROR_FLAGS)
+        stimulus.write(ERROR_FLAGS, 0x10)
+        stimulus.write(CONTROL, 0xA0)
+    stimulus.symbols(channel, 10)
+    finish(stimulus)
+    return stimulus, ["mean_limit"]
+
+
 def lanes_short(lanes):
     stimulus = Stimulus(lanes, 200 + lanes)
     rng = stimulus.rng
@@ -948,6 +991,7 @@ RUNS = {
     "saturation": saturation,
     "reset_traffic": reset_traffic,
     "gaps": gaps,
+    "block_shorten": block_shorten,
 }
 LANE_RUNS = {"lanes30": 30, "lanes36": 36}
 
@@ -1092,6 +1136,30 @@ def confirm(name, stimulus, outputs, flags, claims):
                     problems.append(f"{label}: estimated row {shifted[label][1]} (VARIANCE {shifted[label][0]}), "
                                     f"without the offset row {without[1]} (VARIANCE {without[0]}), "
                                     f"expected row {expect[1]}")
+        elif kind == "mean_limit":
+            limited = 0
+            shown = 0
+            unclamped = 0
+            for difference, step_total, block_log2 in block_ends(stimulus):
+                mean = difference >> (block_log2 + 1)
+                slope = max(-32767, min(32767, (64 * step_total) >> (block_log2 + 1)))
+                term = (3 * slope * slope) >> 8
+                variance = max(0, min(65535, mean - term))
+                if mean >= MEAN_LIMIT:
+                    limited += 1
+
+                    # A mean that wrapped at the limit instead of holding must read another VARIANCE.
+                    if max(0, min(65535, mean % MEAN_LIMIT - term)) != variance:
+                        shown += 1
+                elif 0 < variance < 65535:
+                    unclamped += 1
+            if not limited:
+                problems.append(f"no block end reaches a mean square difference of {MEAN_LIMIT}")
+            elif not shown:
+                problems.append(f"{limited} block ends reach the limit, but none would read another VARIANCE "
+                                f"if the mean wrapped there")
+            if not unclamped:
+                problems.append("no block end below the limit reads a VARIANCE from 1 to 65,534")
         elif kind == "row_changes":
             _, first, last, least = claim
             rows = [output["row"] for output in outputs[first:last]]
