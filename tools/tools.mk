@@ -61,3 +61,77 @@ $(EQCHECK_PLACE_DIR)/equivalent: $(PLACED_DEF) $(ROOT)/tools/eqcheck_place.yaml
 	sed 's#@LIB_DIR@#$(KIT_LIB_DIR)#' $(ROOT)/tools/eqcheck_place.yaml > $(EQCHECK_PLACE_DIR)/job.yaml
 	cd $(EQCHECK_PLACE_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
 	touch $@
+
+# RUN FIGURES
+# Each corner, or each mode and corner, is timed by the layout tool in a session of its own on the routed database,
+# with the parasitics that the last whole sign-off run extracted for that corner. The session's log stays beside
+# its figures, and its last lines are shown when it fails.
+
+FIGURES_DIR := $(BUILD)/run_figures
+SIGNOFF_RUN := $(BUILD)/signoff/cpe_slice
+FIGURES_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 ODB_FILE=$(ROUTE_RESULTS)/6_final.odb \
+	SDC_FILE=$(ROOT)/constraints/cpe_slice.sdc
+
+$(FIGURES_DIR)/clock_%.txt: FORCE
+	mkdir -p $(@D)
+	$(FIGURES_SESSION) CORNER=$* SPEF_FILE=$(SIGNOFF_RUN)/parasitics/$*.spef FIGURES_FILE=$@ \
+		$(LAYPNR) -exit $(ROOT)/scripts/clock_figures.tcl > $(@:.txt=.log) 2>&1 || { tail -n 2 $(@:.txt=.log); exit 1; }
+
+$(FIGURES_DIR)/paths_%.txt: FORCE
+	mkdir -p $(@D)
+	$(FIGURES_SESSION) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		SPEF_FILE=$(SIGNOFF_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef REPORT_JSON=$(SIGNOFF_RUN)/report.json \
+		FIGURES_FILE=$@ $(LAYPNR) -exit $(ROOT)/scripts/path_classes.tcl > $(@:.txt=.log) 2>&1 || \
+		{ tail -n 2 $(@:.txt=.log); exit 1; }
+
+# TIMING VIEWS
+# Each view is written by the layout tool in a session of its own, on the routed database that the routing rule
+# writes beside the GDS, with four threads. This file is read ahead of the routing section, so the routed folder is
+# named here from BUILD. The session's log stays in VIEWS_LOG_DIR, and its last lines are shown when it fails.
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+VIEWS_LOG_DIR := $(BUILD)/views_log
+VIEWS_ROUTED := $(BUILD)/route/results/asap7/cpe_slice/base
+VIEWS_INPUTS := $(ROOT)/scripts/views_load.tcl $(VIEWS_ROUTED)/6_final.gds
+VIEWS_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_ROUTED)/6_final.odb \
+	VIEWS_LAYOUT_NAME=$(patsubst $(ROOT)/%,%,$(VIEWS_ROUTED))/6_final.odb VIEWS_SDC=$(ROOT)/constraints/cpe_slice.sdc \
+	$(LAYPNR) -no_init -no_splash -threads 4 -exit
+
+# The session's script, its log's name and its own variables
+define views_session
+	mkdir -p $(VIEWS_LOG_DIR) $(@D)
+	$(3) $(VIEWS_SESSION) $(ROOT)/scripts/$(1) > $(VIEWS_LOG_DIR)/$(2).log 2>&1 || \
+		{ tail -n 5 $(VIEWS_LOG_DIR)/$(2).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/cpe_slice.v: $(ROOT)/scripts/views_netlist.tcl $(VIEWS_INPUTS)
+	$(call views_session,views_netlist.tcl,netlist)
+
+$(VIEWS_DIR)/cpe_slice_%.spef: $(ROOT)/scripts/views_spef.tcl $(VIEWS_INPUTS)
+	$(call views_session,views_spef.tcl,spef_$*,VIEWS_CORNERS=$*)
+
+$(VIEWS_DIR)/cpe_slice_%.sdc: $(ROOT)/scripts/views_sdc.tcl $(ROOT)/constraints/cpe_slice.sdc $(VIEWS_INPUTS) \
+		$(VIEWS_DIR)/cpe_slice_ss.spef $(VIEWS_DIR)/cpe_slice_tt.spef $(VIEWS_DIR)/cpe_slice_ff.spef
+	$(call views_session,views_sdc.tcl,sdc_$*,VIEWS_CORNERS="ss tt ff" VIEWS_MODE=$*)
+
+# One rule for each corner, whose stem is the mode
+VIEWS_LIBERTY_INPUTS := $(ROOT)/scripts/views_liberty.tcl $(ROOT)/constraints/cpe_slice.sdc $(VIEWS_INPUTS)
+
+$(VIEWS_DIR)/cpe_slice_%_ss.lib: $(VIEWS_DIR)/cpe_slice_ss.spef $(VIEWS_LIBERTY_INPUTS)
+	$(call views_session,views_liberty.tcl,liberty_$*_ss,VIEWS_CORNERS=ss VIEWS_MODE=$*)
+
+$(VIEWS_DIR)/cpe_slice_%_tt.lib: $(VIEWS_DIR)/cpe_slice_tt.spef $(VIEWS_LIBERTY_INPUTS)
+	$(call views_session,views_liberty.tcl,liberty_$*_tt,VIEWS_CORNERS=tt VIEWS_MODE=$*)
+
+$(VIEWS_DIR)/cpe_slice_%_ff.lib: $(VIEWS_DIR)/cpe_slice_ff.spef $(VIEWS_LIBERTY_INPUTS)
+	$(call views_session,views_liberty.tcl,liberty_$*_ff,VIEWS_CORNERS=ff VIEWS_MODE=$*)
+
+# The block timed at the points of one model's tables, one mode and corner a session. The stem is MODE_CORNER.
+views_mode = $(word 1,$(subst _, ,$*))
+views_corner = $(word 2,$(subst _, ,$*))
+VIEWS_CHECK_VARIABLES = VIEWS_MODE=$(views_mode) VIEWS_CORNERS=$(views_corner) \
+	VIEWS_SPEF=$(VIEWS_DIR)/cpe_slice_$(views_corner).spef VIEWS_POINTS=$< VIEWS_MEASURED=$@
+
+$(VIEWS_CHECK_DIR)/%.timing: $(VIEWS_CHECK_DIR)/%.points $(ROOT)/scripts/views_check.tcl $(VIEWS_INPUTS)
+	$(call views_session,views_check.tcl,check_$*,$(VIEWS_CHECK_VARIABLES))
