@@ -40,14 +40,19 @@ $(PLATFORM_STAMP): FORCE
 synth: $(SYNTH_DIR)/cpe_slice.v
 
 # FLOORPLAN AND PLACEMENT
-# Any change to the netlist, the constraints or the flow's scripts reruns the flow from the netlist.
+# Any change to the netlist, the constraints or the flow's scripts reruns the flow from the netlist. The scripts are
+# followed by a hash of their content, as the netlist is, so that a new checkout of the same files redoes nothing.
 
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cpe_slice/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/cpe_slice/base
 FLOW_INPUTS := $(ROOT)/flow/config.mk $(filter-out %picture.tcl,$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/cpe_slice.sdc
+FLOW_STAMP := $(BUILD)/flow_inputs.sha256
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
+
+$(FLOW_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(FLOW_INPUTS)))
 
 include $(ROOT)/tools/tools.mk
 
@@ -55,7 +60,7 @@ include $(ROOT)/tools/tools.mk
 
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(SYNTH_DIR)/cpe_slice.v $(PLATFORM_STAMP) $(FLOW_INPUTS)
+$(PLACED_DEF): $(SYNTH_DIR)/cpe_slice.v $(PLATFORM_STAMP) $(FLOW_STAMP)
 	$(FLOW_MAKE) clean_all
 	mkdir -p $(FLOW_WORK)
 	$(FLOW_MAKE) place 2>&1 | tee $(FLOW_WORK)/place.log
@@ -72,7 +77,7 @@ place-picture: $(FLOW_REPORTS)/cpe_slice_placed.png
 
 $(FLOW_REPORTS)/cpe_slice_placed.png: $(PLACED_DEF)
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/picture.tcl
+		DENSITY_MAP=1 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/picture.tcl
 
 # CLOCK TREE, ROUTING AND GDS
 # The routed layout is built from the netlist in a work folder of its own, apart from the placement that CI checks.
@@ -87,7 +92,7 @@ FINAL_GDS = $(ROUTE_RESULTS)/6_final.gds
 
 route: $(FINAL_GDS)
 
-$(FINAL_GDS): $(SYNTH_DIR)/cpe_slice.v $(PLATFORM_STAMP) $(FLOW_INPUTS)
+$(FINAL_GDS): $(SYNTH_DIR)/cpe_slice.v $(PLATFORM_STAMP) $(FLOW_STAMP)
 	$(FLOW_MAKE) WORK_HOME=$(ROUTE_WORK) clean_all
 	mkdir -p $(ROUTE_WORK)
 	$(FLOW_MAKE) WORK_HOME=$(ROUTE_WORK) finish 2>&1 | tee $(ROUTE_WORK)/route.log
@@ -100,16 +105,78 @@ $(ROUTE_REPORTS)/cpe_slice_congestion.png: $(FINAL_GDS)
 		SRAM_MASTER=fakeregfile_32x46 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/congestion_picture.tcl
 
-# The routed layout, drawn like the placed one.
+# The routed layout for the README: cells, SRAMs, M7 straps and pins. The viewer leaves out cells of under a few
+# pixels, so the picture is drawn four times larger and then shrunk with ImageMagick.
 route-picture: $(ROUTE_REPORTS)/cpe_slice_routed.png
 
 $(ROUTE_REPORTS)/cpe_slice_routed.png: $(FINAL_GDS)
-	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=600 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/picture.tcl
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(@:.png=_large.png) IMAGE_WIDTH=2400 PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_MASTER=fakeregfile_32x46 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui \
+		$(ROOT)/flow/picture.tcl < /dev/null
+	convert $(@:.png=_large.png) -filter Box -resize 600x450 -strip -colors 64 $@
 
 # Setup, hold, limits and clocks of the routed layout, extracted afresh.
 route-timing: $(FINAL_GDS)
 	cd $(ROOT) && signoff run signoff/cpe_slice.toml --only slack,electrical,clocks --out $(BUILD)/signoff/route_timing
+
+# ABSTRACT
+# The LEF view is written from the routed DEF and compared with the DEF and the GDS. The fault case moves one west
+# pin 10 um north in a copy, and passes only when the check fails on that pin.
+
+ABSTRACT_LEF := $(BUILD)/views/cpe_slice.lef
+ABSTRACT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ABSTRACT_FAULT := $(BUILD)/abstract_fault/cpe_slice_pin_moved.lef
+CHECK_ABSTRACT = python3 $(ROOT)/scripts/check_abstract.py --def $(FINAL_DEF) --gds $(FINAL_GDS) \
+	--tech-lef $(ABSTRACT_TECH_LEF)
+
+.PHONY: check-abstract check-abstract-fault
+
+$(ABSTRACT_LEF): $(FINAL_GDS) $(ROOT)/scripts/write_abstract.py
+	python3 $(ROOT)/scripts/write_abstract.py --tech-lef $(ABSTRACT_TECH_LEF) --out $@ $(FINAL_DEF)
+
+check-abstract: $(ABSTRACT_LEF)
+	$(CHECK_ABSTRACT) --lef $<
+
+check-abstract-fault: $(ABSTRACT_LEF)
+	mkdir -p $(dir $(ABSTRACT_FAULT))
+	sed -E '/^  PIN in_data\[0\]$$/,/^  END in_data\[0\]$$/ s/RECT ([0-9.]+) ([0-9]+)\.([0-9]+) ([0-9.]+) ([0-9]+)\./RECT \1 1\2.\3 \4 1\5./' \
+		$< > $(ABSTRACT_FAULT)
+	! cmp -s $< $(ABSTRACT_FAULT)
+	$(CHECK_ABSTRACT) --lef $(ABSTRACT_FAULT) > $(ABSTRACT_FAULT).log; status=$$?; cat $(ABSTRACT_FAULT).log; \
+		test $$status -eq 1 && grep -q '^MISS  pin in_data\[0\]' $(ABSTRACT_FAULT).log
+
+# TIMING VIEWS
+# Netlist, parasitics and constraints of the routed block, and its Liberty model for each mode and corner. The rules
+# that write them stand in tools/tools.mk. check-views times the block at the points of every model's tables and
+# compares. The fault case moves one setup table of in_data[192], the input whose long port wire gets the largest
+# allowance, by 10 ps in a copy, and passes only when the check fails on that table.
+
+VIEWS_MODELS := func_ss func_tt func_ff shift_ss shift_ff
+VIEWS := $(VIEWS_DIR)/cpe_slice.v $(foreach corner,ss tt ff,$(VIEWS_DIR)/cpe_slice_$(corner).spef) \
+	$(VIEWS_DIR)/cpe_slice_func.sdc $(VIEWS_DIR)/cpe_slice_shift.sdc \
+	$(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/cpe_slice_$(model).lib)
+VIEWS_FAULT := $(VIEWS_CHECK_DIR)/fault/cpe_slice_func_ss.lib
+CHECK_LIBERTY = python3 $(ROOT)/scripts/check_liberty.py
+
+.PHONY: views check-views check-views-fault
+.NOTINTERMEDIATE: $(VIEWS) $(foreach model,$(VIEWS_MODELS),$(VIEWS_CHECK_DIR)/$(model).points)
+
+views: $(FINAL_GDS) $(BUILD)/views/cpe_slice.lef $(VIEWS)
+
+$(VIEWS_CHECK_DIR)/%.points: $(VIEWS_DIR)/cpe_slice_%.lib $(ROOT)/scripts/check_liberty.py
+	mkdir -p $(@D)
+	$(CHECK_LIBERTY) points $< $@
+
+check-views: $(foreach model,$(VIEWS_MODELS),$(VIEWS_CHECK_DIR)/$(model).timing)
+	$(CHECK_LIBERTY) compare \
+		$(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/cpe_slice_$(model).lib=$(VIEWS_CHECK_DIR)/$(model).timing)
+
+check-views-fault: $(VIEWS_CHECK_DIR)/func_ss.timing
+	mkdir -p $(dir $(VIEWS_FAULT))
+	$(CHECK_LIBERTY) fault $(VIEWS_DIR)/cpe_slice_func_ss.lib $(VIEWS_FAULT) --pin 'in_data[192]' \
+		--timing-type setup_rising --table rise_constraint --shift-ps 10
+	$(CHECK_LIBERTY) compare $(VIEWS_FAULT)=$< > $(VIEWS_FAULT).log; status=$$?; cat $(VIEWS_FAULT).log; \
+		test $$status -eq 1 && grep -q '^setup in_data\[192\] rise ' $(VIEWS_FAULT).log
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the target on its own failure.
@@ -134,6 +201,23 @@ ci-four-state:
 
 ci-flow: platform synth place check-floorplan equivalence-place place-early
 
+# RUN FIGURES
+# Clock figures and the worst paths by class of the routed layout, for its run record. They read the parasitics and
+# report.json of the last whole sign-off run, which must have run on the same layout. The sessions that time each
+# corner stand in tools/tools.mk.
+
+FIGURE_PATH_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: clock-figures path-classes
+
+clock-figures: $(foreach corner,SS TT FF,$(FIGURES_DIR)/clock_$(corner).txt)
+	python3 $(ROOT)/scripts/clock_figures.py $(addprefix --corner ,$^) --report $(SIGNOFF_RUN)/report.json \
+		--output $(FIGURES_DIR)/clock_figures.txt
+
+path-classes: $(foreach session,$(FIGURE_PATH_SESSIONS),$(FIGURES_DIR)/paths_$(session).txt)
+	for file in $^; do cat $$file; echo; done > $(FIGURES_DIR)/path_classes.txt
+	cat $(FIGURES_DIR)/path_classes.txt
+
 # OWN CHECKS
 # Targets that the sign-off command does not measure, on the layout that its configuration names and on the
 # netlist written beside that DEF. Every check runs, and the target fails if any of them misses.
@@ -143,7 +227,7 @@ signoff_file = $(shell python3 -c '$(READ_FILES_ENTRY)' $(ROOT)/signoff/cpe_slic
 SIGNOFF_DEF = $(ROOT)/$(call signoff_file,def)
 SIGNOFF_GDS = $(ROOT)/$(call signoff_file,gds)
 SIGNOFF_NETLIST = $(basename $(SIGNOFF_DEF)).v
-OWN_CHECKS := own-gds-layers own-vt own-layout own-scan-flush
+OWN_CHECKS := own-gds-layers own-vt own-layout own-scan-flush own-abstract own-abstract-fault own-views own-views-fault
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -167,17 +251,25 @@ own-layout:
 own-scan-flush:
 	bash $(ROOT)/tests/scan_flush.sh $(SIGNOFF_NETLIST) $(BUILD)/scan_flush/final
 
+# The hand-off views against the routed block, and each check once more on a view with a planted fault.
+own-abstract: check-abstract
+own-abstract-fault: check-abstract-fault
+own-views: check-views
+own-views-fault: check-views-fault
+
 # SIGN-OFF
-# Rebuilds the routed layout from the checkout, then runs the sign-off command and the own checks. Both always run,
-# and the target fails if either fails. Misses that stand in signoff/pending leave the verdict open, not failed.
+# Rebuilds the routed layout and the hand-off views from the checkout, then runs the sign-off command, which also
+# proves the committed views equal to the rebuilt ones, the own checks and the run figures. All of them always run,
+# and the target fails if any fails. Misses that stand in signoff/pending leave the verdict open, not failed.
 
 .PHONY: signoff
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: route
+signoff: views route-picture
 	@status=0; \
 	cd $(ROOT) && signoff run signoff/cpe_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory clock-figures path-classes || status=1; \
 	exit $$status

@@ -48,7 +48,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 
 # PORT DRIVE AND LOAD
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with TIMING_VIEWS set, and then without the driving cell, so that no arc of the
+# timing model holds the driver's delay.
+if {![info exists ::TIMING_VIEWS] || !$::TIMING_VIEWS} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

@@ -1,0 +1,348 @@
+# LAYOUT AND LIBRARIES
+# One mode and corner a session: setup at SS, hold at FF.
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set check [dict get {SS setup FF hold} $corner]
+set side [dict get {setup max hold min} $check]
+foreach input [list $::env(ODB_FILE) $::env(SPEF_FILE) $::env(SDC_FILE) $::env(REPORT_JSON)] {
+  if {![file isfile $input]} {
+    error "path classes: $input is missing"
+  }
+}
+if {[file mtime $::env(SPEF_FILE)] < [file mtime $::env(ODB_FILE)]} {
+  error "path classes: $::env(SPEF_FILE) is older than the layout, so it was extracted from another one"
+}
+
+read_db $::env(ODB_FILE)
+set flavors {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> suffix]} {
+    dict set flavors [dict get {R RVT L LVT SL SLVT} $suffix] 1
+  }
+}
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt [dict keys $flavors] {
+  foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $family $vt $corner]
+  }
+}
+read_liberty $lib_dir/$::env(SRAM_MASTER).lib
+
+# PARASITICS AND CONSTRAINTS
+# The SDC sets the port loads after the parasitics are read, and a later load is timed wrongly until the SPEF is
+# read again, so it is read on both sides of the SDC.
+
+read_spef $::env(SPEF_FILE)
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_FILE)
+
+# CLASSES
+# Each is a name, find_timing_paths options and the paths kept: all, data (no scan input and no port-to-port
+# path) or through (port to port). Functional mode times the scan inputs too, although scan_en is held low, so
+# those stitch paths get a class of their own there.
+
+set inputs {}
+foreach port [all_inputs] {
+  if {$port ni [get_property [all_clocks] sources]} {
+    lappend inputs $port
+  }
+}
+set macros [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *]
+if {[llength $macros] == 0} {
+  error "path classes: no $::env(SRAM_MASTER) in the layout"
+}
+set ports [list \
+  "input ports" [list -from $inputs] data \
+  "output ports" [list -to [all_outputs]] data \
+  "port to port" [list -from $inputs -to [all_outputs]] through]
+if {$mode eq "func"} {
+  set classes [list \
+    "unwrap loop" [list -to [get_cells u_phase_path.u_unwrap.unwrapped*]] data \
+    "variance accumulators" [list -to [get_cells {u_phase_path.u_variance.accumulator1*
+      u_phase_path.u_variance.accumulator7* u_phase_path.u_variance.step_sum*}]] data \
+    "smoothed phase to the lane groups" [list -from [get_cells {u_phase_path.u_smoother.r15_*
+      u_phase_path.u_interp.* u_phase_path.g_group*.u_trig.*}]] data \
+    "fanout to the rotators" [list -from [get_cells u_phase_path.u_fanout.*]] data \
+    "SRAM read" [list -from $macros] data \
+    "SRAM write" [list -to $macros] data \
+    {*}$ports \
+    "scan stitch" [list -to [get_pins -of_objects [all_registers] -filter "name == SI"]] all]
+} else {
+  set classes [list "scan shift" [list -from [all_registers] -to [all_registers]] all {*}$ports]
+}
+
+proc kept {end kind} {
+  set start [get_property $end startpoint]
+  set endpoint [get_property $end endpoint]
+  set through [expr {[get_property $start is_port] && [get_property $endpoint is_port]}]
+  set scan [expr {![get_property $endpoint is_port] && [get_property $endpoint name] eq "SI"}]
+  switch $kind {
+    all {return 1}
+    data {return [expr {!$through && !$scan}]}
+    through {return $through}
+  }
+}
+
+# Slack as sign-off counts it. Sign-off times an output delay from the reference pin's arrival on the same side
+# as the data, where the layout tool takes the other side and then credits only the shared part of the two clock
+# paths. On output ports the difference between the two readings is added back.
+proc signoff_slack {end} {
+  set slack [get_property $end slack]
+  if {[$end is_output_delay]} {
+    set reference [get_property $end endpoint_clock_pin]
+    set slack [expr {$slack + [get_property $reference arrival_max_rise] - [get_property $reference arrival_min_rise] \
+      - abs([$end crpr]) * 1e12}]
+  }
+  return $slack
+}
+
+# The three worst endpoints of a class, as {slack end}. Scan inputs can crowd out the data pins and output ports
+# gain by the rule above, so the search widens until no path that was left out can be worse than the third.
+proc class_ends {options side kind} {
+  set count 500
+  while 1 {
+    set all [find_timing_paths {*}$options -path_delay $side -group_path_count $count -endpoint_path_count 1]
+    set ends {}
+    set groups {}
+    foreach end $all {
+      dict lappend groups [$end path_group_name] [get_property $end slack]
+      if {[kept $end $kind]} {
+        lappend ends [list [signoff_slack $end] $end]
+      }
+    }
+    set ends [lrange [lsort -real -index 0 $ends] 0 2]
+    set bound ""
+    dict for {group slacks} $groups {
+      if {[llength $slacks] >= $count} {
+        set last [tcl::mathfunc::max {*}$slacks]
+        set bound [expr {$bound eq "" ? $last : min($bound, $last)}]
+      }
+    }
+    if {$bound eq "" || ([llength $ends] == 3 && [lindex $ends end 0] <= $bound)} {
+      return $ends
+    }
+    set count [expr {$count * 4}]
+  }
+}
+
+# PATH SUMMARY
+
+proc clock_pin {inst} {
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Name and cell of a path point, as the timing report gives them.
+proc point_name {pin} {
+  if {[get_property $pin is_port]} {
+    return "[get_full_name $pin] (port)"
+  }
+  return "[get_full_name $pin] ([get_property [get_property $pin instance] ref_name])"
+}
+
+# Arrival of the rising edge midway between early and late, so that the derates cancel.
+proc middle {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc place_of {pin} {
+  set block [ord::get_db_block]
+  set box [[$block findInst [get_full_name [get_property $pin instance]]] getBBox]
+  set unit [$block getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+}
+
+proc summarize {end check side} {
+  set start [get_property $end startpoint]
+  set endpoint [get_property $end endpoint]
+  set points [get_property $end points]
+  set first [get_property [lindex $points 0] arrival]
+  set crpr [expr {abs([$end crpr]) * 1e12}]
+  set capture [expr {[$end target_clk_delay] * 1e12}]
+  set port [expr {[get_property $start is_port] || [get_property $endpoint is_port]}]
+
+  # Clock
+  # Skew is taken between the midway arrivals, and the rest of the clock paths' share is the derates less CRPR.
+  set lines [list "start [point_name $start] at [format %.1f $first] ps" "end [point_name $endpoint]"]
+  if {$port} {
+    lappend lines [format "capture clock %.1f ps" $capture]
+    if {[$end is_output_delay]} {
+      lappend lines [format "the layout tool reads %+.1f ps, %.1f ps less than sign-off counts it" \
+        [get_property $end slack] [expr {[signoff_slack $end] - [get_property $end slack]}]]
+    }
+  } else {
+    set launch_pin [clock_pin [get_property $start instance]]
+    set launch [get_property $launch_pin arrival_${side}_rise]
+    set capture_pin [get_property $end endpoint_clock_pin]
+    set skew [expr {[middle $capture_pin] - [middle $launch_pin]}]
+    set derates [expr {abs($launch - [middle $launch_pin]) + abs($capture - [middle $capture_pin]) - $crpr}]
+    lappend lines [format "launch clock %.1f ps, capture clock %.1f ps, skew %+.1f ps, clock derates less\
+      CRPR %.1f ps" $launch $capture $skew $derates]
+    set start_cell [get_property [get_property $start instance] ref_name]
+  }
+
+  # Data path
+  set cells 0.0
+  set wires 0.0
+  set repeaters 0.0
+  set stages 0
+  set steps {}
+  set distance 0.0
+  set previous $first
+  set last_place ""
+  if {![get_property $start is_port]} {
+    set last_place [place_of $start]
+  }
+  foreach point [lrange $points 1 end] {
+    set pin [get_property $point pin]
+    set step [expr {[get_property $point arrival] - $previous}]
+    set previous [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      incr stages
+      set cells [expr {$cells + $step}]
+      set inst [get_property $pin instance]
+      if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+        set repeaters [expr {$repeaters + $step}]
+      }
+      lappend steps [list $step "[point_name $pin]"]
+    } else {
+      set wires [expr {$wires + $step}]
+      if {$step >= 1.0} {
+        lappend steps [list $step "wire to [point_name $pin]"]
+      }
+      if {![get_property $pin is_port]} {
+        set place [place_of $pin]
+        if {$last_place ne ""} {
+          set distance [expr {$distance + abs([lindex $place 0] - [lindex $last_place 0]) + \
+            abs([lindex $place 1] - [lindex $last_place 1])}]
+        }
+        set last_place $place
+      }
+    }
+  }
+  set data [expr {$cells + $wires}]
+  lappend lines [format "data path %.1f ps over %.0f um: stages %d, cells %.1f ps (buffers and inverters\
+    %.1f ps), wires %.1f ps" $data $distance $stages $cells $repeaters $wires]
+  set main [lrange [lsort -real -decreasing -index 0 $steps] 0 3]
+  foreach step $steps {
+    if {$step in $main} {
+      lappend lines [format "  %6.1f ps %s" {*}$step]
+    }
+  }
+
+  # Limit
+  # The largest part against the slack: the port budget, the macro's clock-to-output, skew, the derates on the
+  # unshared clock paths, or the data path by its wires or its depth.
+  set macro_end [expr {![get_property $endpoint is_port] && \
+    [get_property [get_property $endpoint instance] ref_name] eq $::env(SRAM_MASTER)}]
+  if {$port} {
+    set limit "port budget"
+  } elseif {$check eq "setup" && $start_cell eq $::env(SRAM_MASTER)} {
+    set limit [format "SRAM clock-to-output (%.1f ps)" [expr {$first - $launch}]]
+  } elseif {$check eq "setup" && $skew < -25.0} {
+    set limit [format "skew (%+.1f ps%s)" $skew [expr {$macro_end ? ", the SRAM clock lead" : ""}]]
+  } elseif {$check eq "setup" && $wires + $repeaters > 0.3 * $data} {
+    set limit [format "wire (%.0f%% of the data path in wires and repeaters)" \
+      [expr {100.0 * ($wires + $repeaters) / $data}]]
+  } elseif {$check eq "setup"} {
+    set limit "logic depth ($stages stages)"
+  } else {
+    set from_clock [expr {$first - $launch + $data}]
+    set check_time [expr {[get_property $end required] - $capture + $crpr}]
+    lappend lines [format "hold budget: %.1f ps from the launching clock pin against skew %+.1f ps, derates %.1f ps,\
+      hold time and uncertainty %.1f ps" $from_clock $skew $derates $check_time]
+    set largest [lindex [lsort -real -decreasing -index 0 [list [list $skew skew] [list $derates derates] \
+      [list $check_time check]]] 0 1]
+    set lead [expr {$start_cell eq $::env(SRAM_MASTER) ? ", the SRAM clock lead" : ""}]
+    set cell_count [expr {$stages == 1 ? "1 cell" : "$stages cells"}]
+    set limit [dict get [list \
+      skew [format "skew (%+.1f ps%s)" $skew $lead] \
+      derates [format "derates on the unshared clock paths (%.1f ps)" $derates] \
+      check [format "short data path (%s) against the hold time (%.1f ps with uncertainty)" $cell_count $check_time]] \
+      $largest]
+  }
+  lappend lines "limit $limit"
+  return $lines
+}
+
+# SIGN-OFF SLACK BY ENDPOINT
+# The sign-off run's table of every endpoint's slack for this mode and corner, in ns, to set beside each endpoint
+# listed here.
+
+set table [file join [file dirname $::env(REPORT_JSON)] timing $mode $corner sta.tsv]
+if {![file isfile $table]} {
+  error "path classes: $table is missing"
+}
+set signoff_ends {}
+set channel [open $table]
+while {[gets $channel line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "slack" && [lindex $fields 1] eq $side} {
+    set endpoint [lindex $fields 5]
+    set slack [expr {1000.0 * [lindex $fields 4]}]
+    if {![dict exists $signoff_ends $endpoint] || $slack < [dict get $signoff_ends $endpoint]} {
+      dict set signoff_ends $endpoint $slack
+    }
+  }
+}
+close $channel
+if {[dict size $signoff_ends] == 0} {
+  error "path classes: $table holds no $side slack"
+}
+
+# REPORT
+
+set channel [open $::env(FIGURES_FILE) w]
+puts $channel "[string toupper $mode] MODE, $check at $corner"
+foreach {name options kind} $classes {
+  set ends [class_ends $options $side $kind]
+  if {[llength $ends] == 0} {
+    error "path classes: no $check path in class $name"
+  }
+  set worst [lindex $ends 0 1]
+  puts $channel ""
+  puts $channel [format "%s: worst %s slack %+.1f ps" $name $check [lindex $ends 0 0]]
+  foreach entry $ends {
+    lassign $entry slack end
+    set endpoint [get_full_name [get_property $end endpoint]]
+    if {![dict exists $signoff_ends $endpoint]} {
+      error "path classes: sign-off gives no $check slack at $endpoint"
+    }
+    puts $channel [format "  endpoint %+.1f ps (sign-off %+.1f ps) %s" $slack [dict get $signoff_ends $endpoint] \
+      $endpoint]
+  }
+  foreach line [summarize $worst $check $side] {
+    puts $channel "  $line"
+  }
+}
+
+# SIGN-OFF CROSS-CHECK
+# The worst slack over every path group must equal the sign-off run's figure for this mode and corner.
+
+lassign [lindex [class_ends {} $side all] 0] worst worst_end
+set channel_json [open $::env(REPORT_JSON)]
+set report [read $channel_json]
+close $channel_json
+set key ${check}_slack_${mode}_${corner}_ns
+if {![regexp "\"$key\"\\s*:\\s*(\[-+0-9.eE\]+)" $report -> reported]} {
+  error "path classes: $::env(REPORT_JSON) has no figure $key"
+}
+set difference [expr {$worst - 1000.0 * $reported}]
+puts $channel ""
+puts $channel [format "worst %s slack %+.1f ps at %s; sign-off %s = %+.1f ps, difference %.2f ps" $check $worst \
+  [get_full_name [get_property $worst_end endpoint]] $key [expr {1000.0 * $reported}] $difference]
+close $channel
+if {abs($difference) > 1.0} {
+  error [format "path classes: worst %s slack %+.2f ps differs from sign-off's %+.2f ps by more than 1 ps" $check \
+    $worst [expr {1000.0 * $reported}]]
+}
+puts "path classes: $mode $corner written to $::env(FIGURES_FILE)"
