@@ -274,3 +274,24 @@ keeps the horizontal halo but has no vertical one, because a halo above and belo
 off the adjacent rows and left one rail fed from one end (4.36% on VSS). With both changes the drop is 2.70% on VDD
 and 1.32% on VSS, and the M7 pitch stays at 12 um. The figures of each run are in the run records. Note that the sign-off analysis adds
 the 3 mW to the power of the macro's own Liberty view, so it draws about 8.9 mW a macro.
+
+Hand-off views
+--------------
+
+The block is handed over as GDS, a LEF abstract, Liberty models, the routed netlist, SPEF and SDC, all written by
+``make views`` from the routed layout. The integration notes describe them for the chip team. Two checks hold the
+views to the routed block, and each tolerance below follows from how the view is made.
+
+* The abstract must equal the routed layout exactly: size, outline, every pin's name, direction, layer, rectangle
+  and edge, and the M7 straps. Its obstructions cover the L on M1 to M7 and stand back from each pin and strap by
+  the spacing that the technology LEF asks of a wide shape (0.072 um on M4 to M7, 0.018 um below). With
+  USEMINSPACING OBS OFF a router keeps that spacing from an obstruction, so a wire can reach the pin and no wire
+  of another net fits beside it.
+* The models are compared with the routed block timed with the same SPEF and the mode's constraints without the
+  driving cell, at exactly the input slews and output loads of each table point, so table interpolation and the
+  driver add no error. Setup and hold are compared with the 5% derates and without clock uncertainty, delay arcs
+  without derates, as the models carry them. Three effects remain. The models print times to 0.01 ps and
+  capacitances to 0.0001 fF. Their late delay arcs read up to 0.8 ps above the timer. And the models keep an input
+  port's own wire at its delay for a sharp edge, while the timer's late side lets it grow with the input slew, by
+  up to 3.55 ps on ``in_data[192]``, whose port wire carries 12 fF. Each time is therefore allowed 1 ps plus the
+  growth measured on its own path, and each capacitance 0.001 fF. An arc 10 ps off fails at every table point.

@@ -1,0 +1,236 @@
+Integration notes
+=================
+
+``cpe_slice`` is handed to chip integration as a hardened block: the GDS, a LEF abstract, Liberty timing models,
+the routed netlist, SPEF for each corner and an SDC for each mode. ``make views`` builds all of them from the
+routed layout into ``build/views/``. The abstract and the timing models are also committed in ``views/``, and every
+sign-off run proves the committed copies equal to the rebuilt ones. The figures below come from run release-1.0
+unless another run is named.
+
+Outline
+-------
+
+The block is a rectangle of 168.480 x 126.360 um with its north-east quarter left to the chip's frequency-offset
+estimator. Coordinates are in um from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+   * - Die
+     - 0 to 168.480
+     - 0 to 126.360
+   * - Notch, outside the block
+     - 84.240 to 168.480
+     - 63.180 to 126.360
+   * - Core rows, west half
+     - 1.080 to 84.240
+     - 1.080 to 125.280
+   * - Core rows, east half
+     - 84.240 to 167.400
+     - 1.080 to 63.180
+
+No cell, wire, via, pin or strap of the block lies in the notch, and the GDS holds no shape there on any layer of
+the kit. The chip may place and route there on every layer. The abstract gives the L-shaped outline as a polygon on
+the OVERLAP layer. A reader whose technology LEF has no OVERLAP layer (the kit's has it commented out) drops the
+outline with a warning and keeps the rest, so the chip must then keep the notch open for its own use with a
+blockage of its own.
+
+The SRAMs have no layout in the kit, so their cells in the GDS are empty. A chip-level DRC or LVS sees them as
+black boxes with the pins of their LEF.
+
+Pins
+----
+
+Signal pins reach 0.084 um (M4 and M5) or 0.070 um (M6) into the block from its edge, and keep the positions at
+which they were routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+     - Order, south to north or west to east
+   * - Equalizer input
+     - ``in_data[431:0]``, ``in_valid``, ``in_mark``, ``in_sof``, ``rst_n``, ``in_ready``
+     - west, y = 1.200 to 125.160
+     - M4 and M6 in turn
+     - ``in_data`` bit 0 at the south end, in lane and bit order; the controls between bits 215 and 216, at
+       y = 62.6 to 63.8
+   * - Demapper output
+     - ``out_data[431:0]``, ``out_valid``, ``out_mark``, ``out_sof``
+     - east, y = 1.152 to 62.040
+     - M4 and M6 in turn
+     - the same order as the input, controls between bits 215 and 216, at y = 31.4 to 31.8
+   * - Clock and test
+     - ``clk``, ``scan_clk``, ``scan_mode``, ``scan_en``
+     - south, x = 69.9 to 71.7
+     - M5
+     - ``scan_mode``, ``clk``, ``scan_clk``, ``scan_en``
+   * - Scan chains
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south, x = 4.5 to 160.0
+     - M5
+     - chain 0 at the west end, each ``scan_out`` about 1 um east of its ``scan_in``
+
+Lane ``i`` of either bus is bits ``[12i+11:12i]``, with I in the upper six bits. The pins of one edge stand about
+0.28 um apart (west) and 0.14 um apart (east), so the chip should route the buses in lane order straight up to the
+edge, on the same two layers.
+
+Power
+-----
+
+VDD and VSS are M7 straps, 0.544 um wide, running south to north. Each net has 14 straps at a pitch of 12 um, and
+the two nets alternate 6 um apart: VSS at x = 4.08 + 12k and VDD at x = 10.08 + 12k (centres, k = 0 to 13). The
+seven straps of each net in the west half run from y = 1.071 to 125.289, and the seven in the east half from
+y = 1.071 to 63.108, just short of the notch. In the abstract every strap is a power or ground pin of its full
+length, and M7 beside each strap is open from one end of the block to the other.
+
+M7 is the top metal of the stack, so the chip's supply must reach the straps from above (bumps or a redistribution
+layer) or end-on along M7. The static drop depends on which it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply feed
+     - VDD drop
+     - VSS drop
+     - Run
+   * - Over the whole length of every strap (the sign-off case)
+     - 2.64% (18.5 mV)
+     - 1.50% (10.5 mV)
+     - release-1.0
+   * - Only where each strap ends at the block's edge (south, north and notch edges)
+     - 25.1% (176 mV)
+     - 22.1% (155 mV)
+     - ir-edges
+
+Both analyses take the workload's activity at TT (0.7 V) and the sign-off power of 118.4 mW. The worst points lie
+at the SRAMs in both cases. The specification's limit of 3% per rail covers the block and the chip's grid
+together, since their drops add. A block fed along its straps leaves 0.36% (2.5 mV) on VDD and 1.50% (10.5 mV) on
+VSS to the chip's grid, measured at the straps. Fed only at the edges, the block alone exceeds the limit eight
+times over, so the straps must be fed along their length.
+
+The run ir-edges is ``signoff run signoff/cpe_slice.toml -D feed=edges --only power,ir --out
+build/signoff/ir_edges``, with the 28 feed points of each net that ``signoff/power_edges.toml`` lists. Its verdict
+is FAIL, as expected, and it is not part of the sign-off.
+
+Clock
+-----
+
+``clk`` drives every register and the nine SRAMs through one tree. ``scan_mode`` selects ``scan_clk`` in place of
+``clk`` at the root of the tree, so in scan shift the same tree carries the test clock. The SRAMs are clocked ahead
+of their registers on purpose, for hold at their inputs (see the specification, Clocking).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay at the registers (ps)
+     - Earliest to latest register (ps)
+     - Port registers from the mean (ps)
+   * - SS
+     - 328.6
+     - 289.5 to 367.1
+     - 27.8
+   * - TT
+     - 232.9
+     - 204.0 to 265.6
+     - 25.8
+   * - FF
+     - 179.0
+     - 156.3 to 207.7
+     - 23.6
+
+The port budgets of the specification (input delay 376 ps, output delay 424 ps) count from the mean arrival of
+``clk`` at the block's registers, not from the ``clk`` pin. The chip must therefore clock its equalizer and
+demapper registers with the block's insertion delay at each corner, or take the difference out of their budgets.
+The SDC files carry the budgets as numbers against the register nearest the mean arrival.
+
+Reset and ``in_ready``
+----------------------
+
+``rst_n`` is synchronous to ``clk`` and active low. It is registered with the other inputs, so the block is reset
+one cycle after the pin. ``in_ready`` is ``rst_n`` AND its value of the previous cycle, which is the one
+combinational path from an input to an output (``rst_n`` to ``in_ready``, about 60 ps at SS). The constraints give
+``rst_n`` 376 ps before the block and ``in_ready`` 376 ps after it, so the chip's reset synchronizer and the
+equalizer share those budgets as they do on the data bus. No beat is accepted while ``rst_n`` is low or in the first cycle after it rises. The
+interface note gives the rest.
+
+Scan
+----
+
+The block has 16 scan chains of 468 or 469 flops, with every flop of the design on a chain and the SRAMs not
+scanned. In scan shift ``scan_mode`` and ``scan_en`` are high, ``scan_clk`` (10 ns) clocks the whole block, and
+every clock gate is open. In functional operation both are low and ``scan_clk`` is unused. The kit's scan flops have
+only an inverted output, so some chains invert from ``scan_in`` to ``scan_out``: ``make own-scan-flush`` shifts
+patterns through every chain of the routed netlist and prints the length and inversion of each.
+
+Timing models
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Corner
+   * - ``cpe_slice_func_ss.lib``
+     - functional
+     - SS, 0.63 V, 100 C
+   * - ``cpe_slice_func_tt.lib``
+     - functional
+     - TT
+   * - ``cpe_slice_func_ff.lib``
+     - functional
+     - FF
+   * - ``cpe_slice_shift_ss.lib``
+     - scan shift
+     - SS
+   * - ``cpe_slice_shift_ff.lib``
+     - scan shift
+     - FF
+
+Each model was written by ``write_timing_model`` from the routed layout, in a session with only its own corner
+loaded, that corner's SPEF and the mode's constraints. With several corners loaded, the fast model takes the slow
+clock-to-output and would hide hold misses at the chip. The constraints leave out ``set_driving_cell`` for the
+models, so that no arc holds the driver's delay. Setup and hold include the block's 5% derates (10% on the SRAMs)
+but no clock uncertainty, and delay arcs carry no derate, since the chip derates them as its own cells. The
+functional models hold the arc from ``rst_n`` to ``in_ready``.
+
+``make check-views`` times the routed block with its SPEF at every point of every model's tables, one corner a
+session, and compares setup and hold of every input, clock to output of every output and every pin's capacitance,
+within the tolerance that the specification derives (Hand-off views). The models keep an input port's own wire at
+its delay for a sharp edge, so at slow chip-level slews setup on the west inputs with the longest port wires (such
+as ``in_data[192]``) is up to 3.6 ps worse than the model says, and the chip should keep that margin. A model with
+one arc moved by 10 ps fails the check (``make check-views-fault``).
+
+The SPEF files of the three corners come from the kit's one set of extraction rules, so they differ only in
+rounding. ``cpe_slice_func.sdc`` and ``cpe_slice_shift.sdc`` stand alone: they source no file, and hold the clock,
+uncertainty (28 ps setup, 8 ps hold), case analysis on ``scan_mode`` and ``scan_en``, the derates, the driving cell
+and 4 fF loads, and the port budgets as numbers.
+
+Estimates from the SRAM model
+-----------------------------
+
+The kit's register file has a typical timing and power view only. These figures rest on it and are estimates:
+
+* every SRAM path at SS and FF, which takes the typical delays with a 10% derate, and with it the SRAM clock lead
+  (the SRAMs are reached 33 to 62 ps before the mean arrival at their registers at FF, and 67 to 122 ps at SS);
+* the hold of the SRAM inputs (+17.2 ps at FF), against the macro's own 50 ps hold time;
+* the block's power (79.7 mW of the 118.4 mW is the SRAMs'), and with it both drop analyses above, which add the
+  specification's 3 mW a macro to the view's own power (about 8.9 mW a macro in all), so the drops are pessimistic.
+
+Abstract
+--------
+
+``views/cpe_slice.lef`` is a CLASS BLOCK macro with ORIGIN 0 0 and SIZE 168.480 BY 126.360. Obstructions cover the L
+on M1 to M7, less an opening around each pin on its own layer (0.072 um on M4 to M7, derived in the specification,
+Hand-off views) and a channel along each M7 strap that runs out to the block's edges, so that the chip can also join
+a strap end-on in M7. ``make check-abstract`` compares the LEF with the routed DEF and the GDS (size and outline,
+every pin's name, direction, layer, shape and edge, the straps, the notch empty on every layer). A LEF with one pin
+moved fails it (``make check-abstract-fault``).
