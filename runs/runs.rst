@@ -197,3 +197,36 @@ paths rest on the macro's typical view.
      - 0 (DRC and router)
      - 7,964 (cells, sign-off's count)
      - review_fixes
+   * - signoff-6
+     - ``3762bbb``
+     - 36
+     - SIGNOFF PASS by a whole sign-off run on the layout rebuilt on a new machine, with the bench of ``30d8f47``
+     - +27.9
+     - 0
+     - +9.6
+     - 0 (first global route)
+     - 0 (DRC and router)
+     - 7,964 (cells, sign-off's count)
+     - closure
+   * - ir-edges
+     - ``3762bbb``
+     - 36
+     - power and IR drop only, the straps fed at the block's edges alone (FAIL, for the integration notes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_0
+   * - release-1.0
+     - ``3762bbb``
+     - 36
+     - SIGNOFF PASS by make signoff on a clean clone at ``2adad1a`` with the views, and the release bars
+     - +27.9
+     - 0
+     - +9.6
+     - 0 (first global route)
+     - 0 (DRC and router)
+     - 7,964 (cells, sign-off's count)
+     - release_1_0, closure
