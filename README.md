@@ -84,8 +84,8 @@ The test command (run by CI) is:
 
 It checks the model and the generated files, runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the 30 and 36 lane runs, the four-state reset check, and the flow through placement with its guards, the
-equivalence of the placed netlist and the early sign-off run in both modes. A clean run took about 7 minutes
-(`.ci/run` on a clean clone at `1a26126`).
+equivalence of the placed netlist and the early sign-off run in both modes. A clean run took 7 min 20 s
+(`.ci/run` on a clean clone with an empty HOME, at `808ae23`).
 
 `make route` builds the routed layout and GDS, `make views` the hand-off views, `make own-checks` runs the
 project's own checks on them, and `make signoff` does all of that, runs the full sign-off and writes the clock
