@@ -178,6 +178,32 @@ check-views-fault: $(VIEWS_CHECK_DIR)/func_ss.timing
 	$(CHECK_LIBERTY) compare $(VIEWS_FAULT)=$< > $(VIEWS_FAULT).log; status=$$?; cat $(VIEWS_FAULT).log; \
 		test $$status -eq 1 && grep -q '^setup in_data\[192\] rise ' $(VIEWS_FAULT).log
 
+# ECO 1 SOURCES
+# Release 1.0's sources stay as they are. The ECO's changes to the RTL, the model and the tests are patches in eco/,
+# applied in order to a copy in the build folder, where the test vectors are then generated at revision 1.
+
+ECO_DIR := $(BUILD)/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
+ECO_COPIED := rtl model tb tests tools constraints
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(sort $(shell find $(addprefix $(ROOT)/,$(ECO_COPIED)) -type f))
+ECO_SOURCE_STAMP := $(ECO_DIR)/source.sha256
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_SOURCE_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(ECO_SOURCE_INPUTS)))
+
+$(ECO_SRC)/applied: $(ECO_SOURCE_STAMP)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(addprefix $(ROOT)/,$(ECO_COPIED)) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	if [ -f $(ECO_SRC)/tests/gen_cases.py ]; then python3 $(ECO_SRC)/tests/gen_cases.py; fi
+	touch $@
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the target on its own failure.
 
