@@ -116,3 +116,65 @@ and the RTL. The frozen design already met DR-14, which now has its own test.
      - The variance and the smoother take beats in slot order, and the row of a block end is in use from the cycle in
        which the smoother reads it for the block-ending beat, so the change falls between the same two beats.
      - Run ``bubbles``, with short blocks, frequent row changes and gaps after block ends.
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1 (the pilot slip monitor of release 1.1) was reviewed once, by reading, against the released
+interface note and specification, before the change was made. Each finding below was checked against the plan, and
+the plan was fixed. No requirement was eased. The runs named in the last column are those of revision 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO-1
+     - serious
+     - After a reset the source sends 200 symbol beats before its first ``in_sof``. With a beat checked as soon as
+       ``W[1]`` is valid, beats 2 to 200 are checked against pilots from the PRBS reset state. About three in four of
+       their increments reach a quarter turn, so ``SLIP_COUNT`` reads about 150 and bit 5 is set with no slip at all.
+     - Only beats after the first ``in_sof`` beat after a reset are checked, neither that beat nor any before it.
+     - Run ``start_up``, with a long start before the first ``in_sof``, and count and flag at 0 until a real slip.
+   * - ECO-2
+     - serious
+     - A slip in slot 115 and a read in slot 120. Under the rule that a counter read in slot t counts the slots before
+       t the read returns 1, yet the increments of slot 115 exist only in cycle 122. The plan left the compare stage
+       open, so every split was undefined by a cycle.
+     - The compare stage is fixed at the R7 increment registers, and the splits of the count, the flag and a limit
+       write follow from it (interface note, Timing of configuration).
+     - Run ``packets``, with reads and limit writes at each split, equal to the model in every cycle.
+   * - ECO-3
+     - serious
+     - A write of ``0x1000`` meant to stop the count leaves [11:0] at 0, and a limit of 0 counted every beat.
+     - A limit of 0 turns the check off, and ``|d|`` is an unsigned value up to 2048.
+     - Run ``packets``, with limits of 0, 1 and 2048 against d = -2048, a limit of 2049 and a write of ``0x1000``.
+   * - ECO-4
+     - serious
+     - A whole resynthesis renames the unnamed cells, and the routed netlist differs from synthesis by scan, repair and
+       the clock tree. A difference by name then lists thousands of cells and cannot be replayed, and with only the
+       pins and outline frozen nothing shows that the rest is unchanged.
+     - A patch of the routed netlist anchored at registers, with the monitor and the changed cones synthesized alone.
+       The logic outside the patch is frozen, and the ECO's goals come from the patch.
+     - The ECO sign-off run, with its frozen check keeping the logic outside the patch, and the ECO figures against
+       their goals.
+   * - ECO-5
+     - serious
+     - Put on their nearest chains, the 45 new flops that the plan counted make chains of 469 and 514, while our chain
+       check holds all lengths within one. A new hop onto another clock leaf can also miss shift hold, which had
+       +9.6 ps at worst in release 1.0.
+     - New flops are stitched on their own clock leaf, chain ends move between neighbouring chains to keep the
+       balance, and shift hold is timed before the goals are set.
+     - Our chain check and scan flush on the ECO layout, and shift-mode hold at FF in the ECO sign-off.
+   * - ECO-m
+     - minor
+     - The release 1.0 tests use ``0x006`` and ``0x00E`` as unknown addresses and expect revision 0 in ``ID``. A slip
+       bit without reset would raise the count from a slot that the reset discards.
+     - The revision-1 tests probe unknown addresses at ``0x007`` and ``0x00F`` and expect revision 1, and the slip
+       bit is reset.
+     - Run ``packets`` (probes at ``0x007`` and ``0x00F``) and run ``reset_traffic`` (a reset in mid-traffic with a
+       slip in the discarded slots).

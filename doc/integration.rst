@@ -234,3 +234,18 @@ Hand-off views) and a channel along each M7 strap that runs out to the block's e
 a strap end-on in M7. ``make check-abstract`` compares the LEF with the routed DEF and the GDS (size and outline,
 every pin's name, direction, layer, shape and edge, the straps, the notch empty on every layer). A LEF with one pin
 moved fails it (``make check-abstract-fault``).
+
+Release 1.1
+-----------
+
+Release 1.1 is revision 1 of the block, made as an ECO on the routed layout of release 1.0. It adds a pilot slip
+monitor with two registers, ``SLIP_LIMIT`` (``0x006``) and ``SLIP_COUNT`` (``0x00E``), and a sticky flag, bit 5 of
+``ERROR_FLAGS``. Bits [15:8] of ``ID`` hold the revision, 0 in release 1.0 and 1 in release 1.1, so software can tell
+the two apart. The interface note gives the registers, their reset values and their timing. Nothing else changes at the
+ports or registers.
+
+The ports, the pins and their positions, the outline, the abstract and the M7 power pins are those of release 1.0.
+The ECO's sign-off runs prove its abstract equal to release 1.0's, so a chip floorplan built on release 1.0 takes
+release 1.1 unchanged. The timing models are rebuilt from the ECO's routed layout for release 1.1 and committed beside
+release 1.0's. Release 1.1 has 46 more scan flops on the same 16 chains. The figures in this note, the chain lengths
+among them, are release 1.0's.

@@ -7,6 +7,10 @@ specifies what is seen at the ports and registers, bit for bit, so that the test
 from it alone. ``H = LANES/2`` is the pilot spacing
 in symbols.
 
+The note covers two revisions, which the ``ID`` register tells apart. Revision 0 is release 1.0. Revision 1 is release
+1.1 (ECO 1), which adds a pilot slip monitor. What is marked as revision 1 does not exist in revision 0, and everything
+else holds for both.
+
 Ports
 -----
 
@@ -261,6 +265,21 @@ or fewer give no usable estimate.
 Both the variance and the smoother take the beats in slot order, and the smoother reads the row in cycle ``u + 13`` for slot
 ``u``. A row change therefore falls between the same two symbol beats whatever bubbles or packets lie between them.
 
+Slip monitor (revision 1)
+-------------------------
+
+The monitor counts the symbol beats whose pilot phase moves by a large step from one pilot to the next, which is the
+sign of a pilot slip. It reads the increments ``d1`` and ``d2`` of the unwrap and changes nothing in the phase path or
+in the data.
+
+A symbol beat is *checked* when it comes after the first symbol beat with ``in_sof`` after a reset. That beat is not
+checked itself, because its ``d1`` reaches back to a beat whose pilots may have been compared with the wrong PRBS
+values, and no beat before it is checked either.
+
+A checked beat *slips* when ``SLIP_LIMIT`` is not 0 and ``|d1| >= SLIP_LIMIT`` or ``|d2| >= SLIP_LIMIT``. Here ``|d|``
+is the magnitude of the increment as an unsigned number from 0 to 2048, so ``|-2048|`` is 2048. Each beat that slips
+adds 1 to ``SLIP_COUNT`` and sets bit 5 of ``ERROR_FLAGS``, whether one increment or both reach the limit.
+
 Packets
 -------
 
@@ -299,12 +318,31 @@ Timing of configuration
 -----------------------
 
 A command in slot ``t`` sees the registers as they stand in cycle ``t + 1`` and a write changes them from cycle ``t + 2``. Counters
-read in slot ``t`` count the slots before ``t``. The same rule places every other use:
+read in slot ``t`` count the slots before ``t``, except ``SLIP_COUNT`` (below). The same rule places every other use:
 
 * ``PRBS_SEED`` is used by every ``in_sof`` beat in a later slot.
 * A write of ``TAP``, ``FORCE_ROW`` or ``FORCE_ROW_EN`` in slot ``t`` is used for every symbol beat from slot ``t - 11`` on (the smoother
   reads them in cycle ``u + 13`` for slot ``u``). Beats up to slot ``t - 12`` use the old value. Writing the row in use is allowed.
 * ``BLOCK_LOG2`` and the thresholds are used at the block end as described above.
+
+In revision 1 the slip monitor compares symbol beat ``u`` once its increments are formed, so its count and its limit
+split the slots later than the other registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event (revision 1)
+     - Cycle or slot
+   * - compare of the ``d1`` and ``d2`` of beat ``u`` with ``SLIP_LIMIT``
+     - cycle ``u + 7``
+   * - slip bit of beat ``u``, a register that reset clears
+     - set at the end of cycle ``u + 7``
+   * - ``SLIP_COUNT`` and ``ERROR_FLAGS`` bit 5
+     - change at the end of cycle ``u + 8``
+   * - read of either in slot ``t``
+     - shows the slips of the checked beats up to slot ``t - 8``
+   * - write of ``SLIP_LIMIT`` in slot ``t``
+     - used for every symbol beat from slot ``t - 5`` on, the old value up to slot ``t - 6``
 
 Registers
 ---------
@@ -319,62 +357,87 @@ Addresses are 12-bit word addresses. Every register is 32 bits wide on reads, wi
      - Access
      - Reset
      - Fields
+     - Revision
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0xC501_00nn``
-     - ``nn`` = LANES
+     - ``0xC501_00nn`` in revision 0, ``0xC501_01nn`` in revision 1
+     - [15:8] revision, [7:0] ``nn`` = LANES
+     - 0, 1
    * - ``0x001``
      - ``CONTROL``
      - RW
      - ``0x0000_00A0``
      - [0] ``FORCE_ROW_EN``, [2:1] ``FORCE_ROW``, [7:4] ``BLOCK_LOG2``
+     - 0, 1
    * - ``0x002``
      - ``PRBS_SEED``
      - RW
      - ``0x0000_7FFF``
      - [14:0]
+     - 0, 1
    * - ``0x003`` to ``0x005``
      - ``THRESHOLD1`` to ``3``
      - RW
      - generated
      - [15:0]
+     - 0, 1
+   * - ``0x006``
+     - ``SLIP_LIMIT``
+     - RW
+     - ``0x0000_0400``
+     - [11:0] in 1/4096 turn (the reset value is a quarter turn), 0 turns the slip check off
+     - 1
    * - ``0x008``
      - ``VARIANCE``
      - RO
      - 0
      - [15:0], six times the phase-noise variance per pilot spacing in (1/4096 turn)\ :sup:`2`, with a steady phase slope
        removed
+     - 0, 1
    * - ``0x009``
      - ``ROW``
      - RO
      - 0
      - [1:0] row in use, [3:2] estimated row
+     - 0, 1
    * - ``0x00A``
      - ``BEAT_COUNT``
      - RO
      - 0
      - symbol beats, modulo 2\ :sup:`32`
+     - 0, 1
    * - ``0x00B``
      - ``PACKET_COUNT``
      - RO
      - 0
      - packet beats, modulo 2\ :sup:`32`
+     - 0, 1
    * - ``0x00C``
      - ``FRAME_COUNT``
      - RO
      - 0
      - symbol beats with ``in_sof``, modulo 2\ :sup:`32`
+     - 0, 1
    * - ``0x00D``
      - ``ERROR_FLAGS``
      - RW1C
      - 0
-     - sticky: [0] unknown opcode, [1] unknown address, [2] read-only write, [3] ``in_sof`` on a packet, [4] variance clamped
+     - sticky: [0] unknown opcode, [1] unknown address, [2] read-only write, [3] ``in_sof`` on a packet, [4] variance
+       clamped, [5] slip seen (revision 1 only)
+     - 0, 1
+   * - ``0x00E``
+     - ``SLIP_COUNT``
+     - RO
+     - 0
+     - checked symbol beats that slipped, modulo 2\ :sup:`32`
+     - 1
    * - ``0x100 + 8r + i``
      - ``TAP[r][i]``
      - RW
      - generated
      - [9:0], row ``r`` = 0 to 3, tap ``i`` = 0 to 7
+     - 0, 1
 
 Writes keep only the listed fields. ``ERROR_FLAGS`` bits are cleared by writing 1. A flag raised by a command reads as set from the
 next slot on. A flag raised in the same cycle as a write of 1 to it stays set, and the reply to that write (the flags as they
@@ -382,6 +445,11 @@ stand in cycle ``t + 1`` with the written ones cleared) does not show it. ``VARI
 ``u + 12`` of the beat ``u`` that ends a block or is the first ``in_sof`` after a reset, so a read in slot ``u + 12`` or later
 returns the new values. Row 0 is for the lowest phase noise. Rows and thresholds
 are generated by ``model/cpe_coefficients.py``.
+
+In revision 0 the addresses ``0x006`` and ``0x00E`` are unknown (status 2), and bit 5 of ``ERROR_FLAGS`` reads 0 and
+ignores writes. In revision 1 a read of either register and a write of ``SLIP_LIMIT`` are done (status 0), and a
+write of ``SLIP_COUNT`` is a read-only write (status 3). A write of ``0x1000`` to ``SLIP_LIMIT`` keeps only the zeros of
+[11:0], so it turns the check off.
 
 Order on shared resources
 -------------------------
@@ -394,3 +462,12 @@ Order on shared resources
   counted. A block that ends on the beat before it is reported for one cycle, in slot ``u + 11`` of the ``in_sof`` beat ``u``.
 * The delay line writes and reads different words in every cycle (the read offset is 14 words), so no read meets a write of the
   same word.
+
+In revision 1 the slip monitor adds these meetings, each placed by the table under Timing of configuration:
+
+* A ``SLIP_COUNT`` read in slot ``u + 7`` meets the count of beat ``u``. The read returns the count before it.
+* A ``SLIP_LIMIT`` write in slot ``t`` meets the compare of beat ``t - 6``, which uses the old limit.
+* A write of 1 to bit 5 of ``ERROR_FLAGS`` in slot ``u + 7`` meets the raise of beat ``u``. The bit stays set, as for the
+  other flags, and the reply to the write does not show it.
+* A reset discards the slip bit with the slots that it discards, so no slip of those slots reaches ``SLIP_COUNT`` or bit
+  5 after the reset. Both read 0 after a reset until a checked beat accepted after it slips.

@@ -295,3 +295,76 @@ views to the routed block, and each tolerance below follows from how the view is
   port's own wire at its delay for a sharp edge, while the timer's late side lets it grow with the input slew, by
   up to 3.55 ps on ``in_data[192]``, whose port wire carries 12 fF. Each time is therefore allowed 1 ps plus the
   growth measured on its own path, and each capacitance 0.001 fF. An arc 10 ps off fails at every table point.
+
+Revision 1 (pilot slip monitor)
+-------------------------------
+
+Release 1.1 is revision 1 of the block. It adds a pilot slip monitor, made as an ECO (ECO 1) on the routed database of
+release 1.0 rather than by a new run of the flow.
+
+A step near half a turn between neighbouring pilots leaves the unwrap's choice of turn to the noise, and a wrong choice
+(a pilot slip) corrupts the smoothed phase of every beat whose window spans it. Release 1.0 gives no sign of such steps
+at its registers. Revision 1 counts the beats whose increments reach a programmable limit, in the new registers
+``SLIP_LIMIT`` and ``SLIP_COUNT`` and a new sticky flag, bit 5 of ``ERROR_FLAGS``. The revision field of ``ID`` reads 1.
+The interface note gives the registers and their timing.
+
+The monitor only reads the phase path. The data path, the latency, the ports and every other register stay as in
+release 1.0.
+
+Slip rule
+~~~~~~~~~
+
+The interface note (Slip monitor) defines the rule. The RTL meets it with one compare on the increments ``d1`` and
+``d2`` while the beat is at R7:
+
+* A beat is checked once the record of an ``in_sof`` since reset is set. That record is set at the end of the first
+  ``in_sof`` beat's own cycle at R7, so that beat and every beat before it are compared while it is still clear.
+* Each increment is turned into its magnitude in 12 unsigned bits. The magnitude of -2048 is 2048, which still fits.
+* A limit of 0 turns the check off, because a compare against 0 would count every checked beat. A limit of 1 counts
+  every checked beat with a non-zero increment, and limits of 2049 to 4095 count none, since no magnitude exceeds 2048.
+* Only [11:0] of a write is kept, so any write whose low 12 bits are 0 (``0x1000`` among them) stops the count.
+
+The compare drives one slip bit in R8, which reset clears so that a slip of a slot that a reset discards is never
+counted. The slip bit increments the 32-bit count and raises flag bit 5. The compare reads ``d1`` and ``d2`` from their
+R7 registers and not their sum, which starts the worst path of the unwrap loop, so the loop gains no load. The compare
+sits near the R7 registers and the counter beside the packet unit and its read multiplexer, so only the slip bit
+travels between them.
+
+The monitor adds 46 flops (12 for ``SLIP_LIMIT``, the slip bit, 32 for the count and the new flag) and no clock gate,
+and all of them are reset. The packet unit's decode gains two addresses and its read multiplexer a 32-bit source, on
+the command path from R1 to R2, so that path is timed on the release 1.0 database before the change.
+
+Implementation as an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's RTL, tests, flow and configuration stay in the tree as released, so make still rebuilds its database.
+Every RTL, model and test change of the ECO is a patch in ``eco/``, which make applies to a copy of the sources under
+``build/eco1/src``. ``make signoff`` rebuilds release 1.0 from a clean checkout, then the ECO, and signs off both.
+
+The ECO works on the routed database of release 1.0. We do not synthesize the changed RTL as a whole and compare two
+netlists, because synthesis names its unnamed cells anew in every run and the routed netlist also differs from
+synthesis by scan, repair and the clock tree. Such a difference lists thousands of cells and cannot be replayed. The
+netlist patch is anchored at registers instead:
+
+* The monitor is synthesized alone, with a prefix on the names of its cells and nets.
+* The cones that change (the reply bits, the address decode and the error flags) are synthesized alone between their
+  release 1.0 registers, which stay.
+* Release 1.0 cells that the patch leaves without load are removed.
+
+A scripted stage applies the patch to the routed database:
+
+* New cells are placed in free sites near their fan-in and fan-out. Existing cells move only as far as legalization
+  needs.
+* Each new flop is a scan flop clocked from an existing leaf of the clock tree, so the tree gains no buffer.
+* Each new flop is stitched into a chain between neighbours on its own clock leaf, so no new scan hop crosses
+  leaves. Chain ends are moved between neighbouring chains so that the chains keep the balance that our chain check
+  holds (within one flop), and every chain stays under 1,000 flops. Shift-mode hold is timed on the patched database
+  before the goals are set.
+* Only the patch's nets are repaired, and only new and changed nets are routed. Fill, extraction and the hand-off
+  views follow.
+
+The ECO has its own sign-off configuration (``signoff/cpe_slice_eco1.toml``) with release 1.0's limits, unchanged, in
+a locked copy. Its frozen table starts from the release 1.0 routed database and keeps the ports, pins, pin order,
+outline and the logic outside the patch. The patch's cells are excepted by name, with the reason. Its own goals are
+on the cells added, removed and moved and on the nets rerouted, set from the patch before the run with an allowance
+for hold cells. Equivalence is proved against the ECO's RTL.

@@ -70,7 +70,10 @@
       "+test=reset_traffic",
       "+test=block_shorten"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": {
+      "CASE_FOLDER": "\"build/eco1/src/tests/cases\""
+    }
   },
   "spec": "doc/interface.rst",
   "model": "build/eco1/src/model/cpe_model.py",
