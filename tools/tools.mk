@@ -67,10 +67,10 @@ $(EQCHECK_PLACE_DIR)/equivalent: $(PLACED_DEF) $(ROOT)/tools/eqcheck_place.yaml
 # with the parasitics that the last whole sign-off run extracted for that corner. The session's log stays beside
 # its figures, and its last lines are shown when it fails.
 
-FIGURES_DIR := $(BUILD)/run_figures
-SIGNOFF_RUN := $(BUILD)/signoff/cpe_slice
-FIGURES_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 ODB_FILE=$(ROUTE_RESULTS)/6_final.odb \
-	SDC_FILE=$(ROOT)/constraints/cpe_slice.sdc
+FIGURES_DIR := $(RELEASE_BUILD)/run_figures
+SIGNOFF_RUN := $(BUILD)/signoff/$(SIGNOFF_NAME)
+FIGURES_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb \
+	SDC_FILE=$(ROOT)/constraints/cpe_slice.sdc PATH_CLASSES_REVISION=$(REVISION)
 
 $(FIGURES_DIR)/clock_%.txt: FORCE
 	mkdir -p $(@D)
@@ -84,15 +84,27 @@ $(FIGURES_DIR)/paths_%.txt: FORCE
 		FIGURES_FILE=$@ $(LAYPNR) -exit $(ROOT)/scripts/path_classes.tcl > $(@:.txt=.log) 2>&1 || \
 		{ tail -n 2 $(@:.txt=.log); exit 1; }
 
-# TIMING VIEWS
-# Each view is written by the layout tool in a session of its own, on the routed database that the routing rule
-# writes beside the GDS, with four threads. This file is read ahead of the routing section, so the routed folder is
-# named here from BUILD. The session's log stays in VIEWS_LOG_DIR, and its last lines are shown when it fails.
+# The command path is timed on release 1.0's layout before the ECO and again on the ECO's layout, so the layout and
+# the folder of its parasitics may be named on the command line. The later ODB_FILE wins over the session's.
+COMMAND_PATH_ODB = $(LAYOUT_RESULTS)/6_final.odb
+COMMAND_PATH_PARASITICS = $(SIGNOFF_RUN)/parasitics
 
-VIEWS_DIR := $(BUILD)/views
-VIEWS_CHECK_DIR := $(BUILD)/views_check
-VIEWS_LOG_DIR := $(BUILD)/views_log
-VIEWS_ROUTED := $(BUILD)/route/results/asap7/cpe_slice/base
+$(FIGURES_DIR)/command_path_%.txt: FORCE
+	mkdir -p $(@D)
+	$(FIGURES_SESSION) ODB_FILE=$(COMMAND_PATH_ODB) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		SPEF_FILE=$(COMMAND_PATH_PARASITICS)/$(word 2,$(subst _, ,$*)).spef FIGURES_FILE=$@ \
+		$(LAYPNR) -exit $(ROOT)/scripts/command_path.tcl > $(@:.txt=.log) 2>&1 || \
+		{ tail -n 2 $(@:.txt=.log); exit 1; }
+
+# TIMING VIEWS
+# Each view is written by the layout tool in a session of its own, on the routed database of the release that
+# RELEASE names, with four threads. The session's log stays in VIEWS_LOG_DIR, and its last lines are shown when it
+# fails.
+
+VIEWS_DIR := $(RELEASE_BUILD)/views
+VIEWS_CHECK_DIR := $(RELEASE_BUILD)/views_check
+VIEWS_LOG_DIR := $(RELEASE_BUILD)/views_log
+VIEWS_ROUTED := $(LAYOUT_RESULTS)
 VIEWS_INPUTS := $(ROOT)/scripts/views_load.tcl $(VIEWS_ROUTED)/6_final.gds
 VIEWS_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_ROUTED)/6_final.odb \
 	VIEWS_LAYOUT_NAME=$(patsubst $(ROOT)/%,%,$(VIEWS_ROUTED))/6_final.odb VIEWS_SDC=$(ROOT)/constraints/cpe_slice.sdc \
