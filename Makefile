@@ -39,6 +39,29 @@ $(PLATFORM_STAMP): FORCE
 
 synth: $(SYNTH_DIR)/cpe_slice.v
 
+# RELEASE
+# The hand-off views, the own checks and the run figures are made for release 1.0 by default, and for the layout of
+# ECO 1 with RELEASE=1.1. Release 1.0's files keep their places in the build folder.
+
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.0)
+  LAYOUT_RESULTS = $(BUILD)/route/results/asap7/cpe_slice/base
+  RELEASE_BUILD = $(BUILD)
+  SIGNOFF_CONFIG = signoff/cpe_slice.toml
+  SIGNOFF_NAME = cpe_slice
+  REVISION = 0
+else ifeq ($(RELEASE),1.1)
+  LAYOUT_RESULTS = $(BUILD)/eco1/layout/results/asap7/cpe_slice/eco1
+  RELEASE_BUILD = $(BUILD)/release_1_1
+  SIGNOFF_CONFIG = signoff/cpe_slice_eco1.toml
+  SIGNOFF_NAME = cpe_slice_eco1
+  REVISION = 1
+else
+  $(error RELEASE must be 1.0 or 1.1)
+endif
+LAYOUT_DEF = $(LAYOUT_RESULTS)/6_final.def
+LAYOUT_GDS = $(LAYOUT_RESULTS)/6_final.gds
+
 # FLOORPLAN AND PLACEMENT
 # Any change to the netlist, the constraints or the flow's scripts reruns the flow from the netlist. The scripts are
 # followed by a hash of their content, as the netlist is, so that a new checkout of the same files redoes nothing.
@@ -123,16 +146,17 @@ route-timing: $(FINAL_GDS)
 # The LEF view is written from the routed DEF and compared with the DEF and the GDS. The fault case moves one west
 # pin 10 um north in a copy, and passes only when the check fails on that pin.
 
-ABSTRACT_LEF := $(BUILD)/views/cpe_slice.lef
+ABSTRACT_LEF := $(RELEASE_BUILD)/views/cpe_slice.lef
 ABSTRACT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-ABSTRACT_FAULT := $(BUILD)/abstract_fault/cpe_slice_pin_moved.lef
-CHECK_ABSTRACT = python3 $(ROOT)/scripts/check_abstract.py --def $(FINAL_DEF) --gds $(FINAL_GDS) \
+ABSTRACT_FAULT := $(RELEASE_BUILD)/abstract_fault/cpe_slice_pin_moved.lef
+CHECK_ABSTRACT = python3 $(ROOT)/scripts/check_abstract.py --def $(LAYOUT_DEF) --gds $(LAYOUT_GDS) \
 	--tech-lef $(ABSTRACT_TECH_LEF)
 
 .PHONY: check-abstract check-abstract-fault
 
-$(ABSTRACT_LEF): $(FINAL_GDS) $(ROOT)/scripts/write_abstract.py
-	python3 $(ROOT)/scripts/write_abstract.py --tech-lef $(ABSTRACT_TECH_LEF) --out $@ $(FINAL_DEF)
+$(ABSTRACT_LEF): $(LAYOUT_GDS) $(ROOT)/scripts/write_abstract.py
+	mkdir -p $(@D)
+	python3 $(ROOT)/scripts/write_abstract.py --tech-lef $(ABSTRACT_TECH_LEF) --out $@ $(LAYOUT_DEF)
 
 check-abstract: $(ABSTRACT_LEF)
 	$(CHECK_ABSTRACT) --lef $<
@@ -161,7 +185,7 @@ CHECK_LIBERTY = python3 $(ROOT)/scripts/check_liberty.py
 .PHONY: views check-views check-views-fault
 .NOTINTERMEDIATE: $(VIEWS) $(foreach model,$(VIEWS_MODELS),$(VIEWS_CHECK_DIR)/$(model).points)
 
-views: $(FINAL_GDS) $(BUILD)/views/cpe_slice.lef $(VIEWS)
+views: $(LAYOUT_GDS) $(ABSTRACT_LEF) $(VIEWS)
 
 $(VIEWS_CHECK_DIR)/%.points: $(VIEWS_DIR)/cpe_slice_%.lib $(ROOT)/scripts/check_liberty.py
 	mkdir -p $(@D)
@@ -204,12 +228,89 @@ $(ECO_SRC)/applied: $(ECO_SOURCE_STAMP)
 	if [ -f $(ECO_SRC)/tests/gen_cases.py ]; then python3 $(ECO_SRC)/tests/gen_cases.py; fi
 	touch $@
 
+# ECO 1 LAYOUT
+# The ECO is made on release 1.0's routed database by scripted stages, each of which saves a database of its own.
+# The netlist patch is anchored at registers: the cones that feed the registers named in eco/*_cones.txt are cut
+# from the revision-1 synthesis, built anew alone by synthesis and given the cone's prefix. Every stage is redone
+# when the content of an ECO script or of its inputs changes.
+
+ECO_SYNTH := $(ECO_DIR)/synth/cpe_slice.v
+ECO_CONES := $(ECO_DIR)/cones
+ECO_STAGES := $(ECO_DIR)/stages
+ECO_WORK := $(ECO_DIR)/layout
+ECO_RESULTS := $(ECO_WORK)/results/asap7/cpe_slice/eco1
+ECO_START := $(ROUTE_RESULTS)/6_final.odb
+ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
+ECO_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
+ECO_CONE_NAMES := $(patsubst $(ROOT)/eco/%_cones.txt,%,$(wildcard $(ROOT)/eco/*_cones.txt))
+ECO_SCRIPTS := $(sort $(wildcard $(ROOT)/flow/eco_*.tcl $(ROOT)/scripts/eco_*.py $(ROOT)/eco/*_cones.txt)) \
+	$(ROOT)/tools/eco_synth.tcl $(ROOT)/tools/eco_hooks.tcl $(ROOT)/tools/synth.tcl $(ROOT)/constraints/cpe_slice.sdc
+ECO_STAMP := $(ECO_DIR)/scripts.sha256
+ECO_CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)
+
+# Stage settings. A clock leaf takes at most ECO_LEAF_LOADS new registers. Repair before routing keeps the flow's
+# hold margin on estimated wires; repair on the routed wires aims at the setup and hold margins below (ps).
+ECO_LEAF_LOADS := 3
+ECO_HOLD_SLACK_MARGIN := 12
+ECO_SETUP_MARGIN := 15
+ECO_HOLD_MARGIN := 5
+# The flow's list of barred cells
+ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* DHL*_ASAP7* DLL*_ASAP7* \
+	SDFL*_ASAP7* ICG*_ASAP7*
+ECO_FILL_CELLS := $(foreach flavour,R L,$(addsuffix $(flavour),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+	DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+.PHONY: eco-patch eco-layout
+.NOTINTERMEDIATE: $(ECO_CONES)/eco1_%.v $(ECO_CONES)/eco1_%.json $(ECO_CONES)/built/eco1_%.v
+
+$(ECO_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(ECO_SCRIPTS)))
+
+$(ECO_CONES)/eco1_%.v $(ECO_CONES)/eco1_%.json: $(ECO_SYNTH) $(ECO_STAMP)
+	mkdir -p $(ECO_CONES)
+	python3 $(ROOT)/scripts/eco_cones.py --netlist $(ECO_SYNTH) $(addprefix --lef ,$(ECO_CELL_LEFS)) \
+		--targets $(ROOT)/eco/$*_cones.txt --module eco1_$* --verilog $(ECO_CONES)/eco1_$*.v \
+		--map $(ECO_CONES)/eco1_$*.json
+
+$(ECO_CONES)/patch.tcl: $(foreach cone,$(ECO_CONE_NAMES),$(ECO_CONES)/built/eco1_$(cone).v) $(ROUTE_RESULTS)/6_final.v
+	python3 $(ROOT)/scripts/eco_patch.py --revision1 $(ECO_SYNTH) --routed $(ROUTE_RESULTS)/6_final.v \
+		$(addprefix --lef ,$(ECO_CELL_LEFS)) \
+		$(foreach cone,$(ECO_CONE_NAMES),--cone $(ECO_CONES)/built/eco1_$(cone).v $(ECO_CONES)/eco1_$(cone).json eco1_$(cone)) \
+		--output $@ --summary $(ECO_CONES)/summary.json
+
+include $(ROOT)/tools/eco.mk
+
+# The frozen table of the ECO's sign-off, with the patch's registers as exceptions. Sign-off proves the committed
+# copy equal to this one.
+$(ECO_DIR)/cpe_slice_eco1_frozen.toml: $(ECO_STAGES)/4_scan.odb $(ROOT)/scripts/eco_frozen.py
+	python3 $(ROOT)/scripts/eco_frozen.py --apply $(ECO_STAGES)/2_apply.txt --scan $(ECO_STAGES)/4_scan.txt \
+		--start $(patsubst $(ROOT)/%,%,$(ROUTE_RESULTS))/6_final.def --output $@
+
+# The routed layout of the ECO with the patch's cells marked, drawn as the routed picture of release 1.0.
+ECO_MARKED := eco1_* u_slip_monitor.* u_packet.cfg_slip_limit* u_packet.error_flags?5?*
+ECO_PICTURE := $(ECO_DIR)/cpe_slice_eco1_routed.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL_GDS)
+	DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$(@:.png=_large.png) IMAGE_WIDTH=2400 PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_MASTER=fakeregfile_32x46 MARK_CELLS="$(ECO_MARKED)" QT_QPA_PLATFORM=offscreen openroad -no_init \
+		-no_splash -gui $(ROOT)/flow/picture.tcl < /dev/null
+	convert $(@:.png=_large.png) -filter Box -resize 600x450 -strip -colors 64 $@
+
+eco-patch: $(ECO_CONES)/patch.tcl
+
+eco-layout: $(ECO_FINAL_GDS) $(ECO_DIR)/cpe_slice_eco1_frozen.toml
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the target on its own failure.
 
-.PHONY: ci ci-model ci-function ci-lanes ci-four-state ci-flow
+.PHONY: ci ci-model ci-function ci-lanes ci-four-state ci-flow ci-revision1
 
-ci: ci-model ci-function ci-lanes ci-four-state ci-flow
+ci: ci-model ci-function ci-lanes ci-four-state ci-flow ci-revision1
 
 ci-model:
 	python3 model/test_model.py
@@ -227,6 +328,13 @@ ci-four-state:
 
 ci-flow: platform synth place check-floorplan equivalence-place place-early
 
+# The model, the bench, the four-state test and the lane runs at revision 1, from the patched copy.
+ci-revision1: eco-source
+	python3 $(ECO_SRC)/model/test_model.py
+	bash $(ECO_SRC)/tests/four_state.sh
+	bash $(ECO_SRC)/tests/run_lanes.sh
+	signoff run signoff/cpe_slice_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco1
+
 # RUN FIGURES
 # Clock figures and the worst paths by class of the routed layout, for its run record. They read the parasitics and
 # report.json of the last whole sign-off run, which must have run on the same layout. The sessions that time each
@@ -234,11 +342,15 @@ ci-flow: platform synth place check-floorplan equivalence-place place-early
 
 FIGURE_PATH_SESSIONS := func_SS func_FF shift_SS shift_FF
 
-.PHONY: clock-figures path-classes
+.PHONY: clock-figures path-classes command-path
 
 clock-figures: $(foreach corner,SS TT FF,$(FIGURES_DIR)/clock_$(corner).txt)
 	python3 $(ROOT)/scripts/clock_figures.py $(addprefix --corner ,$^) --report $(SIGNOFF_RUN)/report.json \
 		--output $(FIGURES_DIR)/clock_figures.txt
+
+# The R1 to R2 command path, setup at SS and hold at FF. It is the ECO's first stage on release 1.0's layout.
+command-path: $(FIGURES_DIR)/command_path_func_SS.txt $(FIGURES_DIR)/command_path_func_FF.txt
+	cat $^
 
 path-classes: $(foreach session,$(FIGURE_PATH_SESSIONS),$(FIGURES_DIR)/paths_$(session).txt)
 	for file in $^; do cat $$file; echo; done > $(FIGURES_DIR)/path_classes.txt
@@ -249,7 +361,7 @@ path-classes: $(foreach session,$(FIGURE_PATH_SESSIONS),$(FIGURES_DIR)/paths_$(s
 # netlist written beside that DEF. Every check runs, and the target fails if any of them misses.
 
 READ_FILES_ENTRY := import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"][sys.argv[2]])
-signoff_file = $(shell python3 -c '$(READ_FILES_ENTRY)' $(ROOT)/signoff/cpe_slice.toml $(1))
+signoff_file = $(shell python3 -c '$(READ_FILES_ENTRY)' $(ROOT)/$(SIGNOFF_CONFIG) $(1))
 SIGNOFF_DEF = $(ROOT)/$(call signoff_file,def)
 SIGNOFF_GDS = $(ROOT)/$(call signoff_file,gds)
 SIGNOFF_NETLIST = $(basename $(SIGNOFF_DEF)).v
@@ -284,18 +396,31 @@ own-views: check-views
 own-views-fault: check-views-fault
 
 # SIGN-OFF
-# Rebuilds the routed layout and the hand-off views from the checkout, then runs the sign-off command, which also
-# proves the committed views equal to the rebuilt ones, the own checks and the run figures. All of them always run,
-# and the target fails if any fails. Misses that stand in signoff/pending leave the verdict open, not failed.
+# Rebuilds release 1.0 from the checkout and then the ECO of release 1.1 on release 1.0's layout. For each, the
+# sign-off command runs on its own configuration, which also proves the committed views equal to the rebuilt ones,
+# then the own checks and the run figures. All of them always run, and the target fails if any fails. Misses that
+# stand in signoff/pending leave the verdict open, not failed.
 
-.PHONY: signoff
+.PHONY: signoff release-signoff release-picture
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: views route-picture
+signoff:
 	@status=0; \
-	cd $(ROOT) && signoff run signoff/cpe_slice.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory clock-figures path-classes || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.0 release-signoff || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.1 release-signoff || status=1; \
 	exit $$status
+
+release-signoff: views release-picture
+	@status=0; \
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory clock-figures path-classes command-path || status=1; \
+	exit $$status
+
+ifeq ($(RELEASE),1.0)
+release-picture: route-picture
+else
+release-picture: eco-picture
+endif

@@ -29,6 +29,13 @@ if {[info exists ::env(DENSITY_MAP)] && $::env(DENSITY_MAP)} {
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
+# The picture of an ECO marks the patch's cells, which MARK_CELLS names by patterns.
+if {[info exists ::env(MARK_CELLS)]} {
+  foreach pattern $::env(MARK_CELLS) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+
 # Offscreen the view has no size of its own, so the die is given as the area.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]

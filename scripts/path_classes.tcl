@@ -76,6 +76,50 @@ if {$mode eq "func"} {
   set classes [list "scan shift" [list -from [all_registers] -to [all_registers]] all {*}$ports]
 }
 
+# The command path runs from the R1 registers through the address decode and the read multiplexer to the packet
+# unit's reply bits (the low 64 of r2_data, since the bits above pass through), error flags and configuration.
+# The slip monitor is in the layout from revision 1 on, which PATH_CLASSES_REVISION gives (0 by default), and
+# there every one of its patterns must match.
+set revision [expr {[info exists ::env(PATH_CLASSES_REVISION)] ? $::env(PATH_CLASSES_REVISION) : 0}]
+if {$revision ni {0 1}} {
+  error "path classes: PATH_CLASSES_REVISION is $revision, not 0 or 1"
+}
+if {$mode eq "func"} {
+  set command_starts [get_cells -quiet u_input_stage.r1_*]
+  set command_ends {}
+  foreach inst [get_cells -quiet {u_packet.r2_data* u_packet.error_flags* u_packet.cfg_*}] {
+    if {![regexp {^u_packet\.r2_data\[(\d+)\]} [get_full_name $inst] -> bit] || $bit < 64} {
+      lappend command_ends {*}[get_pins -of_objects $inst -filter "name == D"]
+    }
+  }
+  if {[llength $command_starts] == 0 || [llength $command_ends] == 0} {
+    error "path classes: [llength $command_starts] R1 registers and [llength $command_ends] packet unit data pins"
+  }
+  lappend classes "command path" [list -from $command_starts -to $command_ends] data
+
+  # Every pin of the monitor off the clock network, for paths into and out of it, and the data pins of the two
+  # packet registers that it adds.
+  if {$revision == 1} {
+    set slip_pins {}
+    foreach pattern {u_slip_monitor.* u_packet.cfg_slip_limit* u_packet.error_flags[5]*} {
+      set cells [get_cells -quiet $pattern]
+      if {[llength $cells] == 0} {
+        error "path classes: no cell $pattern in a revision 1 layout"
+      }
+      if {$pattern eq "u_slip_monitor.*"} {
+        foreach pin [get_pins -of_objects $cells] {
+          if {![get_property $pin is_clock]} {
+            lappend slip_pins $pin
+          }
+        }
+      } else {
+        lappend slip_pins {*}[get_pins -of_objects $cells -filter "name == D"]
+      }
+    }
+    lappend classes "slip monitor" [list -through $slip_pins] data
+  }
+}
+
 proc kept {end kind} {
   set start [get_property $end startpoint]
   set endpoint [get_property $end endpoint]
@@ -323,6 +367,11 @@ foreach {name options kind} $classes {
   foreach line [summarize $worst $check $side] {
     puts $channel "  $line"
   }
+}
+
+if {$mode eq "func" && $revision == 0} {
+  puts $channel ""
+  puts $channel "slip monitor: skipped, the layout is of revision 0"
 }
 
 # SIGN-OFF CROSS-CHECK

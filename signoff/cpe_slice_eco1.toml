@@ -1,4 +1,4 @@
-include = ["signoff/cpe_slice_eco1.limits.toml", "signoff/power_$feed.toml"]
+include = ["signoff/cpe_slice_eco1.limits.toml", "signoff/power_$feed.toml", "signoff/cpe_slice_eco1_frozen.toml"]
 design = "eco/design.json"
 
 [vars]
@@ -6,8 +6,8 @@ feed = "straps"
 
 [files]
 synth = "build/eco1/synth/cpe_slice.v"
-def = "build/eco1/layout/cpe_slice.def"
-gds = "build/eco1/layout/cpe_slice.gds"
+def = "build/eco1/layout/results/asap7/cpe_slice/eco1/6_final.def"
+gds = "build/eco1/layout/results/asap7/cpe_slice/eco1/6_final.gds"
 
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
@@ -40,3 +40,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# ECO FIGURES
+# Set from the patch before the run. The patch adds 857 cells (46 scan flops and the 811 cells of the two cones built
+# alone) and removes the 395 release 1.0 cells that fed only the replaced D cones. Repair of the patch's nets may add
+# up to a fifth of the patch again (171) in buffers, most of them for hold. Release 1.0 cells move only where
+# legalization shifts them by a site or two, at most ten. The route stage opens 1,649 nets (new nets, nets on a pin
+# of a new cell, nets that lost a pin and moved scan connections); the same number again is allowed for repair's
+# nets and for neighbours that the router moves aside.
+
+[[goal]]
+figure = "cells_added"
+max = 1028
+
+[[goal]]
+figure = "cells_removed"
+min = 395
+max = 395
+
+[[goal]]
+figure = "cells_moved"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3298

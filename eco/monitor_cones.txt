@@ -1,0 +1,1 @@
+u_slip_monitor\..*
