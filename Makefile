@@ -265,7 +265,7 @@ ECO_FILL_CELLS := $(foreach flavour,R L,$(addsuffix $(flavour),FILLERxp5_ASAP7_7
 .NOTINTERMEDIATE: $(ECO_CONES)/eco1_%.v $(ECO_CONES)/eco1_%.json $(ECO_CONES)/built/eco1_%.v
 
 $(ECO_STAMP): FORCE
-	$(call write_stamp,$(call hash_of,$(ECO_SCRIPTS)))
+	$(call write_stamp,$(call hash_of,$(ECO_SCRIPTS)) $(ECO_LEAF_LOADS) $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(ECO_CONES)/eco1_%.v $(ECO_CONES)/eco1_%.json: $(ECO_SYNTH) $(ECO_STAMP)
 	mkdir -p $(ECO_CONES)
@@ -365,7 +365,8 @@ signoff_file = $(shell python3 -c '$(READ_FILES_ENTRY)' $(ROOT)/$(SIGNOFF_CONFIG
 SIGNOFF_DEF = $(ROOT)/$(call signoff_file,def)
 SIGNOFF_GDS = $(ROOT)/$(call signoff_file,gds)
 SIGNOFF_NETLIST = $(basename $(SIGNOFF_DEF)).v
-OWN_CHECKS := own-gds-layers own-vt own-layout own-scan-flush own-abstract own-abstract-fault own-views own-views-fault
+OWN_CHECKS := own-gds-layers own-vt own-layout own-scan-flush own-abstract own-abstract-fault own-views own-views-fault \
+	$(if $(filter 1.1,$(RELEASE)),own-abstract-release own-abstract-release-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -394,6 +395,21 @@ own-abstract: check-abstract
 own-abstract-fault: check-abstract-fault
 own-views: check-views
 own-views-fault: check-views-fault
+
+# Release 1.1 keeps release 1.0's abstract: the committed LEF is checked against the ECO's layout, and the rebuilt
+# one must equal it in every line but the generator's first, which names the DEF it came from. The fault case
+# compares the LEF with the moved pin instead, and passes only when the comparison fails.
+RELEASE_1_0_LEF := $(ROOT)/views/cpe_slice.lef
+same_abstract = diff <(tail -n +2 $(RELEASE_1_0_LEF)) <(tail -n +2 $(1)) > /dev/null
+
+.PHONY: own-abstract-release own-abstract-release-fault
+
+own-abstract-release: $(ABSTRACT_LEF)
+	$(CHECK_ABSTRACT) --lef $(RELEASE_1_0_LEF) --header-def $(ROUTE_RESULTS)/6_final.def
+	$(call same_abstract,$(ABSTRACT_LEF)) && echo "abstract: equal to release 1.0's below the header line"
+
+own-abstract-release-fault: check-abstract-fault
+	! $(call same_abstract,$(ABSTRACT_FAULT)) && echo "abstract: the LEF with a moved pin differs from release 1.0's"
 
 # SIGN-OFF
 # Rebuilds release 1.0 from the checkout and then the ECO of release 1.1 on release 1.0's layout. For each, the

@@ -459,7 +459,7 @@ def run_checks(report, args, layers, layout, header, macros, layer_map, gds, geo
                 if shape.is_text():
                     texts.setdefault(shape.text.string, []).append((name, shape.text.trans.disp))
 
-    check_macro(report, macro, layout, gds, geometry, args.def_file, header)
+    check_macro(report, macro, layout, gds, geometry, args.header_def or args.def_file, header)
     check_signal_pins(report, macro["pins"], layout["pins"], layout, texts, pin_boxes, geometry)
 
     supply_layers = {layer for pin in layout["pins"] if pin["use"] in POWER_USES
@@ -481,6 +481,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--header-def", help="the DEF that the LEF's first line must name, if not --def")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--layermap", default=KIT_MAP, help="the kit's layer map")
     args = parser.parse_args()
