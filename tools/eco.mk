@@ -31,7 +31,7 @@ $(ECO_STAGES)/3_placed.odb: $(ECO_STAGES)/2_applied.odb
 	$(call eco_stage,eco_place.tcl,3_place,ECO_INPUT=$< ECO_REPORT=$(ECO_STAGES)/3_place.txt ECO_OUTPUT=$@)
 
 $(ECO_STAGES)/4_scan.odb: $(ECO_STAGES)/3_placed.odb
-	$(call eco_stage,eco_scan.tcl,4_scan,SCAN_CHAINS=16 SCAN_CHAIN_LIMIT=1000 ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) \
+	$(call eco_stage,eco_scan.tcl,4_scan,SCAN_CHAINS=16 SCAN_CHAIN_LIMIT=1000 ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) ECO_LEAF_SLACK=$(ECO_LEAF_SLACK) \
 		ECO_INPUT=$< ECO_REPORT=$(ECO_STAGES)/4_scan.txt ECO_SCAN_NETS=$(ECO_STAGES)/4_scan_nets.txt ECO_OUTPUT=$@)
 
 $(ECO_STAGES)/5_repaired.odb: $(ECO_STAGES)/4_scan.odb
