@@ -249,9 +249,11 @@ ECO_STAMP := $(ECO_DIR)/scripts.sha256
 ECO_CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)
 
-# Stage settings. A clock leaf takes at most ECO_LEAF_LOADS new registers. Repair before routing keeps the flow's
-# hold margin on estimated wires; repair on the routed wires aims at the setup and hold margins below (ps).
-ECO_LEAF_LOADS := 3
+# Stage settings. A clock leaf takes at most ECO_LEAF_LOADS new registers, and none where a register on it launches
+# a path with less than ECO_LEAF_SLACK (ps) of setup slack. Repair before routing keeps the flow's hold margin on
+# estimated wires; repair on the routed wires aims at the setup and hold margins below (ps).
+ECO_LEAF_LOADS := 2
+ECO_LEAF_SLACK := 60
 ECO_HOLD_SLACK_MARGIN := 12
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN := 5
@@ -265,7 +267,7 @@ ECO_FILL_CELLS := $(foreach flavour,R L,$(addsuffix $(flavour),FILLERxp5_ASAP7_7
 .NOTINTERMEDIATE: $(ECO_CONES)/eco1_%.v $(ECO_CONES)/eco1_%.json $(ECO_CONES)/built/eco1_%.v
 
 $(ECO_STAMP): FORCE
-	$(call write_stamp,$(call hash_of,$(ECO_SCRIPTS)) $(ECO_LEAF_LOADS) $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call write_stamp,$(call hash_of,$(ECO_SCRIPTS)) $(ECO_LEAF_LOADS) $(ECO_LEAF_SLACK) $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(ECO_CONES)/eco1_%.v $(ECO_CONES)/eco1_%.json: $(ECO_SYNTH) $(ECO_STAMP)
 	mkdir -p $(ECO_CONES)

@@ -1,5 +1,25 @@
+# LIBRARIES AND CONSTRAINTS
+# The slow corner, to read the setup slack that each register launches.
+
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $family $vt SS]
+  }
+}
+read_liberty $lib_dir/$::env(SRAM_MASTER).lib
+
 read_db $::env(ECO_INPUT)
 source $::env(ECO_PATCH)
+source $::env(ECO_HOOKS)
+
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+eco_extract $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
@@ -36,9 +56,22 @@ foreach entry $eco_registers {
 
 # CLOCK LEAVES
 # Every new register is clocked from the leaf of its nearest release 1.0 register on the free-running clock, and
-# takes that register's scan enable net too. A leaf takes at most ECO_LEAF_LOADS new registers, because every added
-# pin slows its edge and delays every register on it.
+# takes that register's scan enable net too. Every added pin slows the leaf's edge and delays every register on it,
+# which costs setup on the paths that they launch. So a leaf takes at most ECO_LEAF_LOADS new registers, and none if
+# one of its registers launches a path with less than ECO_LEAF_SLACK ps of setup slack.
 
+set launch_slack [dict create]
+foreach pin [get_pins -hierarchical */QN] {
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack]} {
+    dict set launch_slack [get_full_name [get_cells -of_objects $pin]] $slack
+  }
+}
+if {[dict size $launch_slack] == 0} {
+  error "eco scan: no register output has a setup slack"
+}
+
+set leaf_slack [dict create]
 set free_flops {}
 set gated_nets [dict create]
 foreach inst [$block getInsts] {
@@ -53,11 +86,18 @@ foreach inst [$block getInsts] {
   if {![dict get $gated_nets $name]} {
     lappend free_flops [list $inst {*}[centre $inst]]
   }
+  set key [string map {\\ {}} [$inst getName]]
+  if {[dict exists $launch_slack $key]} {
+    set slack [dict get $launch_slack $key]
+    if {![dict exists $leaf_slack $name] || $slack < [dict get $leaf_slack $name]} {
+      dict set leaf_slack $name $slack
+    }
+  }
 }
 
 set leaf_loads [dict create]
 proc nearest {inst candidates} {
-  global leaf_loads
+  global leaf_loads leaf_slack
   lassign [centre $inst] x y
   set ranked {}
   foreach candidate $candidates {
@@ -67,6 +107,9 @@ proc nearest {inst candidates} {
   foreach entry [lsort -integer -index 0 $ranked] {
     set other [lindex $entry 1]
     set leaf [[[$other findITerm CLK] getNet] getName]
+    if {[dict exists $leaf_slack $leaf] && [dict get $leaf_slack $leaf] < $::env(ECO_LEAF_SLACK)} {
+      continue
+    }
     if {![dict exists $leaf_loads $leaf] || [dict get $leaf_loads $leaf] < $::env(ECO_LEAF_LOADS)} {
       dict incr leaf_loads $leaf
       return $other
@@ -81,7 +124,9 @@ foreach flop $new_flops {
   dict set neighbour [$flop getName] $other
   [$flop findITerm CLK] connect [[$other findITerm CLK] getNet]
   [$flop findITerm SE] connect [[$other findITerm SE] getNet]
-  puts $report "clocked [$flop getName] from [[[$other findITerm CLK] getNet] getName] beside [$other getName]"
+  set leaf [[$other findITerm CLK] getNet]
+  puts $report [format "clocked %s from %s beside %s, leaf launch slack %.1f ps" [$flop getName] [$leaf getName] \
+    [$other getName] [dict get $leaf_slack [$leaf getName]]]
 }
 
 # CHAINS

@@ -65,3 +65,11 @@ max = 10
 [[goal]]
 figure = "nets_rerouted"
 max = 3298
+
+# HAND-OFF VIEWS
+# Release 1.1 keeps release 1.0's abstract, which an own check proves against this layout. Its timing models are
+# committed beside release 1.0's, and every run proves them equal to those that make views writes with RELEASE=1.1.
+
+[[rebuilt]]
+committed = "views/release_1_1/cpe_slice_*.lib"
+built = "build/release_1_1/views/cpe_slice_*.lib"

@@ -32,21 +32,26 @@ except = [
   "scan_out[8]",
   "scan_out[9]",
   "u_delay_line.g_sram[0].read_word[1]",
-  "u_delay_line.g_sram[0].write_word[22]",
-  "u_delay_line.g_stage[12].pilot[10]",
+  "u_delay_line.g_sram[0].write_word[9]",
+  "u_delay_line.g_sram[3].write_word[16]",
+  "u_delay_line.g_stage[12].pilot[0]",
   "u_delay_line.g_stage[13].pilot[2]",
   "u_delay_line.g_stage[14].pilot[19]",
   "u_delay_line.g_stage[15].pilot[2]",
+  "u_delay_line.g_stage[3].pilot[10]",
   "u_delay_line.g_stage[4].pilot[0]",
+  "u_delay_line.g_stage[5].pilot[19]",
   "u_delay_line.g_stage[6].pilot[2]",
-  "u_delay_line.g_stage[6].pilot[3]",
+  "u_delay_line.g_stage[7].pilot[9]",
   "u_delay_line.g_stage[9].pilot[2]",
+  "u_delay_line.line_valid[15]",
+  "u_input_stage.r1_data[11]",
+  "u_input_stage.r1_data[19]",
   "u_input_stage.r1_data[1]",
-  "u_input_stage.r1_data[63]",
+  "u_input_stage.r1_data[51]",
   "u_output_stage.out_data[0]",
   "u_output_stage.r21_reply[5]",
-  "u_packet.beat_count[10]",
-  "u_packet.beat_count[24]",
+  "u_packet.beat_count[15]",
   "u_packet.cfg_slip_limit[0]",
   "u_packet.cfg_slip_limit[10]",
   "u_packet.cfg_slip_limit[11]",
@@ -59,18 +64,10 @@ except = [
   "u_packet.cfg_slip_limit[7]",
   "u_packet.cfg_slip_limit[8]",
   "u_packet.cfg_slip_limit[9]",
-  "u_packet.cfg_threshold2[3]",
-  "u_packet.cfg_threshold2[5]",
-  "u_packet.cfg_threshold2[8]",
-  "u_packet.cfg_threshold3[11]",
-  "u_packet.cfg_threshold3[1]",
-  "u_packet.cfg_threshold3[2]",
   "u_packet.error_flags[1]",
   "u_packet.error_flags[2]",
   "u_packet.error_flags[5]",
-  "u_packet.frame_count[28]",
-  "u_packet.packet_count[3]",
-  "u_packet.packet_count[6]",
+  "u_packet.r2_data[17]",
   "u_packet.r2_data[1]",
   "u_packet.r2_data[24]",
   "u_packet.r2_data[25]",
@@ -106,31 +103,33 @@ except = [
   "u_packet.r2_data[61]",
   "u_packet.r2_data[62]",
   "u_packet.r2_data[63]",
+  "u_packet.r2_valid",
+  "u_phase_path.g_group[2].u_trig.r17_sin[7]",
   "u_phase_path.u_angle_a.r2_x[6]",
-  "u_phase_path.u_angle_a.r3_up[0]",
   "u_phase_path.u_angle_a.r3_x[10]",
-  "u_phase_path.u_angle_a.r3_x[6]",
   "u_phase_path.u_angle_a.r3_y[9]",
-  "u_phase_path.u_coef_table.g_entry[0].value[1]",
-  "u_phase_path.u_coef_table.g_entry[0].value[2]",
-  "u_phase_path.u_coef_table.g_entry[19].value[6]",
-  "u_phase_path.u_coef_table.g_entry[4].value[2]",
+  "u_phase_path.u_angle_a.r4_up_low[0]",
+  "u_phase_path.u_fanout.r18_cos[21]",
+  "u_phase_path.u_fanout.r19_cos[23]",
+  "u_phase_path.u_interp.r16_index[10]",
+  "u_phase_path.u_interp.r16_index[22]",
+  "u_phase_path.u_lookahead.g_term[8].g_relative.stored[13]",
+  "u_phase_path.u_lookahead.g_term[9].g_relative.stored[4]",
+  "u_phase_path.u_smoother.g_output[0].g_tap[0].g_product.stored[13]",
+  "u_phase_path.u_smoother.g_output[0].g_tap[1].g_product.stored[5]",
   "u_phase_path.u_smoother.g_output[0].g_tap[2].g_product.stored[4]",
-  "u_phase_path.u_smoother.g_output[0].g_tap[5].g_product.stored[1]",
-  "u_phase_path.u_smoother.g_output[0].g_tap[5].g_product.stored[5]",
-  "u_phase_path.u_smoother.g_output[0].g_tap[6].g_product.stored[1]",
-  "u_phase_path.u_smoother.g_output[0].g_tap[7].g_product.stored[3]",
-  "u_phase_path.u_smoother.g_output[1].g_tap[1].g_product.stored[7]",
-  "u_phase_path.u_smoother.g_output[1].g_tap[3].g_product.stored[5]",
-  "u_phase_path.u_smoother.g_output[1].g_tap[3].g_product.stored[6]",
+  "u_phase_path.u_smoother.g_output[0].g_tap[6].g_product.stored[4]",
+  "u_phase_path.u_smoother.g_output[0].g_tap[7].g_product.stored[4]",
+  "u_phase_path.u_smoother.g_output[1].g_tap[1].g_product.stored[11]",
+  "u_phase_path.u_smoother.g_output[1].g_tap[4].g_product.stored[20]",
   "u_phase_path.u_smoother.g_output[1].g_tap[4].g_product.stored[5]",
   "u_phase_path.u_smoother.g_output[1].g_tap[7].g_product.stored[0]",
-  "u_phase_path.u_smoother.g_output[2].g_tap[0].g_product.stored[16]",
-  "u_phase_path.u_smoother.g_output[2].g_tap[0].g_product.stored[6]",
-  "u_phase_path.u_smoother.g_output[2].g_tap[2].g_product.stored[6]",
-  "u_phase_path.u_smoother.g_output[2].g_tap[2].g_product.stored[7]",
+  "u_phase_path.u_smoother.g_output[2].g_tap[0].g_product.stored[22]",
+  "u_phase_path.u_smoother.g_output[2].g_tap[2].g_product.stored[14]",
   "u_phase_path.u_smoother.g_output[2].g_tap[2].g_product.stored[9]",
-  "u_phase_path.u_smoother.g_output[2].g_tap[4].g_product.stored[6]",
+  "u_phase_path.u_smoother.g_output[2].g_tap[3].g_product.stored[11]",
+  "u_phase_path.u_smoother.g_output[2].g_tap[3].g_product.stored[21]",
+  "u_phase_path.u_smoother.r14_reference[0]",
   "u_slip_monitor.r8_slip",
   "u_slip_monitor.slip_count[0]",
   "u_slip_monitor.slip_count[10]",
@@ -165,4 +164,4 @@ except = [
   "u_slip_monitor.slip_count[8]",
   "u_slip_monitor.slip_count[9]",
 ]
-reason = "46 new registers, 36 registers with a new D cone, 59 other scan flops with a new SI input and 15 scan_out ports with a new last flop make up the patch"
+reason = "46 new registers, 36 registers with a new D cone, 58 other scan flops with a new SI input and 15 scan_out ports with a new last flop make up the patch"
