@@ -440,5 +440,5 @@ release-signoff: views release-picture
 ifeq ($(RELEASE),1.0)
 release-picture: route-picture
 else
-release-picture: eco-picture
+release-picture: eco-picture eco-layout
 endif

@@ -28,7 +28,7 @@ estimate_parasitics -placement
 
 # PATCH NETS
 # Repair may buffer only the nets of the patch: those on a pin of a new cell, and those whose scan connection the
-# balance moved. Every release 1.0 cell keeps its size and place, and clock and scan enable nets stay as built.
+# balance moved. Every release 1.0 cell is locked in size and place, and clock and scan enable nets stay as built.
 
 set new_cells {}
 foreach entry [concat $eco_registers $eco_cells] {
@@ -52,10 +52,15 @@ foreach name [split [string trim [read $channel]] \n] {
 close $channel
 
 set before [dict create]
+set status [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
   if {[lsearch -exact $new_cells $inst] < 0} {
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set status [$inst getName] PLACED
+      $inst setPlacementStatus LOCKED
+    }
   }
 }
 set kept_nets 0
@@ -98,18 +103,8 @@ foreach net [$block getNets] {
 }
 
 # LEGALIZATION
-# As in placement: release 1.0 cells are locked while new ones find free sites.
+# Release 1.0 cells stay locked, as through the repair, while the new ones find free sites.
 
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {[string match eco1_* [$inst getName]] || [lsearch -exact $new_cells $inst] >= 0} {
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set status [$inst getName] PLACED
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
 dict for {name placement} $status {
   [$block findInst $name] setPlacementStatus $placement

@@ -44,8 +44,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # ECO FIGURES
 # Set from the patch before the run. The patch adds 857 cells (46 scan flops and the 811 cells of the two cones built
 # alone) and removes the 395 release 1.0 cells that fed only the replaced D cones. Repair of the patch's nets may add
-# up to a fifth of the patch again (171) in buffers, most of them for hold. Release 1.0 cells move only where
-# legalization shifts them by a site or two, at most ten. The route stage opens 1,649 nets (new nets, nets on a pin
+# up to a fifth of the patch again (171) in buffers, most of them for hold. Release 1.0 cells stay locked through
+# every stage, so none moves. The route stage opens 1,649 nets (new nets, nets on a pin
 # of a new cell, nets that lost a pin and moved scan connections); the same number again is allowed for repair's
 # nets and for neighbours that the router moves aside.
 
@@ -60,7 +60,7 @@ max = 395
 
 [[goal]]
 figure = "cells_moved"
-max = 10
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
@@ -73,3 +73,10 @@ max = 3298
 [[rebuilt]]
 committed = "views/release_1_1/cpe_slice_*.lib"
 built = "build/release_1_1/views/cpe_slice_*.lib"
+
+# The frozen table is generated from the patch's stage reports and committed; every run proves it equal to the one
+# that the rebuilt ECO gives.
+
+[[rebuilt]]
+committed = "signoff/cpe_slice_eco1_frozen.toml"
+built = "build/eco1/cpe_slice_eco1_frozen.toml"
