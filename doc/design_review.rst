@@ -152,7 +152,8 @@ the plan was fixed. No requirement was eased. The runs named in the last column 
      - serious
      - A write of ``0x1000`` meant to stop the count leaves [11:0] at 0, and a limit of 0 counted every beat.
      - A limit of 0 turns the check off, and ``|d|`` is an unsigned value up to 2048.
-     - Run ``packets``, with limits of 0, 1 and 2048 against d = -2048, a limit of 2049 and a write of ``0x1000``.
+     - Run ``packets``, with limits of 0, 2048 and 2049 and a write of ``0x1000`` against d = -2048, and a limit of 1
+       against increments of +-1. The model's own tests also hold a limit of 1 against d = -2048.
    * - ECO-4
      - serious
      - A whole resynthesis renames the unnamed cells, and the routed netlist differs from synthesis by scan, repair and

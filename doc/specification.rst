@@ -346,20 +346,26 @@ netlists, because synthesis names its unnamed cells anew in every run and the ro
 synthesis by scan, repair and the clock tree. Such a difference lists thousands of cells and cannot be replayed. The
 netlist patch is anchored at registers instead:
 
-* The monitor is synthesized alone, with a prefix on the names of its cells and nets.
-* The cones that change (the reply bits, the address decode and the error flags) are synthesized alone between their
-  release 1.0 registers, which stay.
-* Release 1.0 cells that the patch leaves without load are removed.
+* The revision-1 RTL is synthesized whole, and the fan-in of each target register is cut from that netlist back to
+  register outputs. The targets are the monitor's registers, the new registers of the packet unit and the release
+  1.0 registers whose next state changes (the reply bits ``r2_data[63:32]`` and ``r2_data[25:24]`` and error flags
+  1 and 2).
+* The monitor's cone and the packet unit's cone (reply bits, address decode and error flags) are each synthesized
+  anew and alone, with a prefix on the names of their cells and nets (``eco1_monitor``, ``eco1_packet``). They join
+  the routed netlist by register name, and the new registers become scan flops.
+* Release 1.0 cells that the patch leaves without load are removed, back to the registers.
 
 A scripted stage applies the patch to the routed database:
 
-* New cells are placed in free sites near their fan-in and fan-out. Existing cells move only as far as legalization
-  needs.
-* Each new flop is a scan flop clocked from an existing leaf of the clock tree, so the tree gains no buffer.
-* Each new flop is stitched into a chain between neighbours on its own clock leaf, so no new scan hop crosses
-  leaves. Chain ends are moved between neighbouring chains so that the chains keep the balance that our chain check
-  holds (within one flop), and every chain stays under 1,000 flops. Shift-mode hold is timed on the patched database
-  before the goals are set.
+* New cells are placed in free sites near their fan-in and fan-out. Release 1.0 cells stay locked while the new
+  ones are legalized and repaired, so none of them moves.
+* Each new flop is a scan flop clocked from an existing leaf of the clock tree, so the tree gains no buffer. A leaf
+  takes at most two new flops, and none if one of its registers launches a path with under 60 ps of setup slack,
+  because every added pin delays the whole leaf.
+* Each new flop is stitched into its chain right behind the flop whose leaf clocks it, so its own scan input comes
+  from the same leaf. Chain ends are moved between neighbouring chains so that the chains keep the balance that our chain check
+  holds (within one flop), and every chain stays under 1,000 flops. The scan paths are timed for hold, with scan enable free, in the repair
+  stages on the patched database, before the goals are set.
 * Only the patch's nets are repaired, and only new and changed nets are routed. Fill, extraction and the hand-off
   views follow.
 
@@ -367,4 +373,4 @@ The ECO has its own sign-off configuration (``signoff/cpe_slice_eco1.toml``) wit
 a locked copy. Its frozen table starts from the release 1.0 routed database and keeps the ports, pins, pin order,
 outline and the logic outside the patch. The patch's cells are excepted by name, with the reason. Its own goals are
 on the cells added, removed and moved and on the nets rerouted, set from the patch before the run with an allowance
-for hold cells. Equivalence is proved against the ECO's RTL.
+for hold cells. Equivalence is proved against the whole synthesis of the revision-1 RTL and against that RTL.

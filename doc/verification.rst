@@ -206,3 +206,163 @@ Own checks on the layout
   orientation and channels, chain lengths, no wire above M7; fails on a wire added in the notch),
 * the scan flush, which shifts a random pattern through all 16 chains of the final netlist and checks each chain's
   length and inversion (fails on a netlist with one chain broken).
+
+Revision 1 (ECO 1)
+------------------
+
+Release 1.1 adds the pilot slip monitor, with ``SLIP_LIMIT``, ``SLIP_COUNT`` and bit 5 of ``ERROR_FLAGS``. Release
+1.0's model, generator and vectors stay as they are. The revision-1 changes to them are patches in ``eco/``, which
+``make eco-source`` applies to a copy in ``build/eco1/src`` before it generates that copy's vectors. Both revisions
+are tested.
+
+Model and vectors
+~~~~~~~~~~~~~~~~~
+
+The model's own tests pass 19 of 19 at revision 1. Six of them cover the slip monitor: the split of a read and of a
+limit write, no check on or before the first ``in_sof`` after reset, limits around a half turn, a clear of bit 5 in
+the cycle of its raise, and a slip in the slots that a reset discards. The ID check expects revision 1, and the
+status check probes ``0x007`` as its unknown address.
+
+Where a run needs an increment of a given size, the generator steers the pilots. A steered beat has pilots chosen so
+that the angle procedure gives the wanted angle, and its data lanes are QPSK points turned by the angle of the nearer
+pilot. The 6-bit pilots reach only some angles, so every increment, and every limit set around one, is taken from
+those that exist.
+
+The generator also works out the replies of ``SLIP_COUNT``, ``SLIP_LIMIT`` and bit 5 from the slot rules of the
+interface note, apart from the model. ``make eco-source`` fails where the two disagree, or where a labelled read
+does not show what it was written to show.
+
+Runs
+~~~~
+
+Revision 1 keeps the same twelve run names. The testbench reads its vectors from the folder that the define
+``CASE_FOLDER`` names, and the revision-1 design file sets it to the patched copy's ``tests/cases``. Without the
+define the bench reads ``tests/cases``, so release 1.0's runs are unchanged. Three runs gain slip cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - Run
+     - Cycles
+     - What it adds at revision 1
+   * - ``packets``
+     - 1,553
+     - ``ID`` reads ``0xC501_0124`` and ``SLIP_LIMIT`` its reset value. The run writes ``SLIP_LIMIT`` with bits set
+       above its field, writes the read-only ``SLIP_COUNT``, and probes the unknown addresses ``0x007`` and ``0x00F``
+       (ECO-m). After slips in slots u and u + 1, ``SLIP_COUNT`` is read in slots u + 7, u + 8 and u + 9, and bit 5
+       in slots u + 7 and u + 8 (ECO-2). A write of 1 to bit 5 in slot u + 7 meets the raise, and clears in slots
+       u + 6 and u + 8 fall on either side of it. Equal slips in slots t - 6 and t - 5 are placed around each of
+       three limit writes in slot t, one that enables the check, one that disables it and one of ``0x1000``. Limits
+       of 0, ``0x1000``, 2048, 2049 and ``0xFFFFF7FF`` meet d = -2048 on d1 and on d2, and 2047 meets a limit of
+       2048 (ECO-3). Under a limit L, increments with \|d| = L and L - 1 on d1 and on d2, of both signs, are tried
+       near 1300, 900, 600 and 1800 and at \|d| = 1. One beat with both increments over the limit counts once.
+       Noisy beats run under a limit of 1, and eight slips are separated by bubbles and packets
+   * - ``start_up``
+     - 2,043
+     - 300 beats with wrong pilots come before the first ``in_sof``, and 244 of them reach a quarter turn (the
+       generator requires at least 150). The ``in_sof`` beat's own \|d1| is about 1500. ``SLIP_COUNT`` and bit 5 read
+       0 throughout, also in slot u + 8 of the ``in_sof`` beat u, and read 1 and set after the first real slip (ECO-1)
+   * - ``reset_traffic``
+     - 1,263
+     - a slip in slot j - k before a reset in cycle j, for k = 5, 6, 7, 8 and 10 with one-cycle resets and for k = 6
+       with a two-cycle reset. ``SLIP_COUNT`` and ``ERROR_FLAGS`` are read in the first slot after the reset and again
+       8 slots later, and read 0 both times (ECO-m)
+
+The other nine runs keep their stimulus. Of their vectors only those of ``phase_wrap`` change, in 15 ``ERROR_FLAGS``
+replies that show bit 5, raised by the large frequency offsets of that run. In the sign-off command's simulator the
+22,019 cycles take 1.3 s together (run ``eco_function_tests``).
+
+Planted faults
+~~~~~~~~~~~~~~
+
+We planted fifteen faults in the revision-1 RTL, one at a time, and ran the bench and the four-state test on each in
+the project's own simulator. Every fault was caught. The faulty copies were made in a scratch folder and are not
+kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Runs that fail
+   * - limit compared with > instead of >=
+     - ``packets``
+   * - slip bit without reset
+     - ``reset_traffic``, four-state test
+   * - count one cycle late
+     - ``start_up``, ``packets``
+   * - count one cycle early
+     - ``packets``
+   * - flag raised one cycle late
+     - ``packets``
+   * - limit registered once more
+     - ``packets``
+   * - beats checked before the first ``in_sof``
+     - ``gaps``, ``start_up``, ``sof_restarts``
+   * - a limit of 0 does not turn the check off
+     - ``packets``
+   * - \|-2048| computed wrongly
+     - ``packets``
+   * - d2 ignored
+     - ``packets``
+   * - a clear of bit 5 wins over a raise
+     - ``packets``
+   * - limit field of 11 bits
+     - ``packets``
+   * - limit reset value ``0x200``
+     - ``packets``
+   * - revision 0 in ``ID``
+     - ``packets``
+   * - ``SLIP_COUNT`` decoded as an unknown address
+     - ``start_up``, ``packets``, ``reset_traffic``
+
+Four-state check and lane runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At revision 1 the four-state test reads ``0x006`` and ``0x00E`` in its rotation and takes ``0x007`` as its unknown
+address. It cannot predict slips from its random pilots, so ``SLIP_COUNT`` and bit 5 must read 0 until a checked beat
+could be counted, and need only be known after that. It passed for seeds 1 to 6. The short runs at 30 and 36 lanes
+also pass at revision 1.
+
+Sign-off checks at revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/cpe_slice_eco1.toml`` runs the lock, design, bench, coverage and mutant checks on the patched copy. A second
+run drew its mutants with another seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - ``eco_function_tests``
+     - ``eco_function_tests_seed2``
+   * - bench runs passed
+     - 12 of 12
+     - not run
+   * - lines covered
+     - 489 of 489
+     - not run
+   * - branches covered
+     - 185 of 185
+     - not run
+   * - mutants caught
+     - 30 of 30
+     - 30 of 30
+   * - mutants caught in control logic
+     - 20 of 20
+     - 20 of 20
+
+``make ci-revision1`` runs the model tests, the four-state test, the lane runs and these sign-off checks at revision 1,
+and ``make ci`` runs it beside release 1.0's steps. CI passed on a clean clone in 9 min 32 s with both revisions.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* No short run reaches the upper bits of the 32-bit ``SLIP_COUNT``. A stuck-at mutant there could survive another
+  draw, while an inverted bit fails at once.
+* The four-state test checks no value of the slip bits once a checked beat could be counted.
+* The pilot angles of steered beats come from the model's own angle procedure, so the generator's slot rules are
+  independent of the model in timing and counting, but not in the angles.
+* Gate-level simulation at revision 1 is not part of this work. It comes from the ECO's whole sign-off run.

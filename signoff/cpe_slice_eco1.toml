@@ -45,9 +45,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Set from the patch before the run. The patch adds 857 cells (46 scan flops and the 811 cells of the two cones built
 # alone) and removes the 395 release 1.0 cells that fed only the replaced D cones. Repair of the patch's nets may add
 # up to a fifth of the patch again (171) in buffers, most of them for hold. Release 1.0 cells stay locked through
-# every stage, so none moves. The route stage opens 1,649 nets (new nets, nets on a pin
-# of a new cell, nets that lost a pin and moved scan connections); the same number again is allowed for repair's
-# nets and for neighbours that the router moves aside.
+# every stage, so none moves. The route stage opened 1,649 nets when the goals were set (new nets, nets on a pin
+# of a new cell, nets that lost a pin and moved scan connections), and 1,686 in the layout of release 1.1; the
+# same number again as the first count is allowed for repair's nets and for neighbours that the router moves aside.
 
 [[goal]]
 figure = "cells_added"
