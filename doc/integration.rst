@@ -245,7 +245,31 @@ the two apart. The interface note gives the registers, their reset values and th
 ports or registers.
 
 The ports, the pins and their positions, the outline, the abstract and the M7 power pins are those of release 1.0.
-The ECO's sign-off runs prove its abstract equal to release 1.0's, so a chip floorplan built on release 1.0 takes
-release 1.1 unchanged. The timing models are rebuilt from the ECO's routed layout for release 1.1 and committed beside
-release 1.0's. Release 1.1 has 46 more scan flops on the same 16 chains. The figures in this note, the chain lengths
-among them, are release 1.0's.
+An own check of every release 1.1 build checks release 1.0's committed abstract against the ECO's routed DEF and GDS
+(the same 35 checks) and finds the rebuilt abstract equal to it in every line but the generator's header, so a chip
+floorplan built on release 1.0 takes release 1.1 unchanged. The timing models are rebuilt from the ECO's routed
+layout in the same way as release 1.0's and committed in ``views/release_1_1/`` under the same names.
+
+Release 1.1 has 46 more scan flops on the same 16 chains, which hold 471 or 472 flops each. The other figures of
+this note are release 1.0's. Those that differ in release 1.1 (run release-1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Mean insertion delay at SS, TT and FF
+     - 328.6, 232.9, 179.0 ps
+     - 329.4, 233.5, 179.4 ps
+   * - Port registers from the mean arrival, SS
+     - 27.8 ps
+     - 31.6 ps
+   * - Worst setup and hold inside the block
+     - +27.9 ps, +9.6 ps
+     - +20.2 ps, +7.9 ps
+   * - Power on the workload at TT
+     - 118.4 mW
+     - 118.7 mW
+
+Static IR drop (VDD 2.64%, VSS 1.50% fed along the straps) is the same in both releases.

@@ -128,5 +128,6 @@ registers as the exceptions of the frozen check, 155 in all.
 Unchecked here
 --------------
 
-The runs in this record are partial. The whole run of the ECO's configuration, the bars of the release and the run
+The runs in this record are partial, and eco1-3 and eco1-4 were stopped once their slack check had passed, before
+their clock checks ended, so only their logs hold their figures. The whole run of the ECO's configuration, the bars of the release and the run
 figures are in the record of release 1.1.

@@ -230,3 +230,81 @@ paths rest on the macro's typical view.
      - 0 (DRC and router)
      - 7,964 (cells, sign-off's count)
      - release_1_0, closure
+   * - eco1-1
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - ECO on release 1.0's routed layout, nearest leaf for each new flop, repair before routing only: slack and electrical checks
+     - +5.9
+     - 0
+     - +9.5
+     - n/a (incremental route)
+     - 0 (router)
+     - not read
+     - eco1
+   * - eco1-2
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - ECO on release 1.0's routed layout, three new flops to a leaf at most, routed repair: frozen, placement, grid, routing, slack, clocks, electrical pass
+     - +18.0
+     - 0
+     - +9.4
+     - n/a (incremental route)
+     - 0 (router)
+     - 8,031 (cells, sign-off's count)
+     - eco1
+   * - eco1-3
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - ECO on release 1.0's routed layout, one new flop to a leaf: slack check (stopped before the clock checks ended)
+     - +20.8
+     - 0
+     - +9.3
+     - n/a (incremental route)
+     - 0 (router)
+     - not read
+     - eco1
+   * - eco1-4
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - ECO on release 1.0's routed layout, two to a leaf, no leaf under 60 ps of launch slack: slack check (stopped likewise)
+     - +19.9
+     - 0
+     - +9.2
+     - n/a (incremental route)
+     - 0 (router)
+     - not read
+     - eco1
+   * - eco1-5
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - ECO on release 1.0's routed layout, eco1-4 with a 30 ps setup margin in the routed repair: slack check
+     - +20.2
+     - 0
+     - +9.1
+     - n/a (incremental route)
+     - 0 (router)
+     - not read
+     - eco1
+   * - eco1-6
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - ECO on release 1.0's routed layout, eco1-4 with release 1.0 cells locked through repair: frozen and slack pass, no cell moved
+     - +20.2
+     - 0
+     - +7.9
+     - n/a (incremental route)
+     - 0 (router)
+     - not read
+     - eco1
+   * - release-1.1
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - SIGNOFF PASS of both configurations by make signoff on a clean clone at ``529ae6b`` with the views; the ECO's
+       release bars
+     - +20.2
+     - 0
+     - +7.9
+     - n/a (incremental route)
+     - 0 (DRC and router)
+     - 8,032 (cells, sign-off's count)
+     - release_1_1

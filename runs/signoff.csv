@@ -15,3 +15,19 @@ cpe_slice,setup_slack_ns,0.027938
 cpe_slice,synth_cells,48036
 cpe_slice,timed_endpoints,32224
 cpe_slice,wire_length_um,298083
+cpe_slice_eco1,beats_per_cycle,1
+cpe_slice_eco1,bench_lanes,36
+cpe_slice_eco1,bench_latency_cycles,22
+cpe_slice_eco1,bench_symbols_per_cycle,36
+cpe_slice_eco1,cell_area_um2,8032.3
+cpe_slice_eco1,core_area_um2,20656.9
+cpe_slice_eco1,die_area_um2,21289.1
+cpe_slice_eco1,excepted_endpoints,0
+cpe_slice_eco1,exceptions,2
+cpe_slice_eco1,hold_slack_ns,0.007869
+cpe_slice_eco1,period_ns,0.941
+cpe_slice_eco1,power_mw,118.718
+cpe_slice_eco1,setup_slack_ns,0.020166
+cpe_slice_eco1,synth_cells,48497
+cpe_slice_eco1,timed_endpoints,32408
+cpe_slice_eco1,wire_length_um,311838
