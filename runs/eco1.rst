@@ -53,17 +53,17 @@ Runs
      - Cells moved
      - Notes
    * - eco1-1
-     - each new flop on the leaf of its nearest free-running flop; repair before routing only
+     - each new flop on the leaf of its nearest free-running flop, repair before routing only
      - +5.9
      - +9.5
      - not run
      - 21 new flops on ``clknet_leaf_25``
    * - eco1-2
-     - at most three new flops on a leaf; repair on the routed wires added
+     - at most three new flops on a leaf, and repair on the routed wires added
      - +18.0
      - +9.4
      - 6
-     - frozen, placement, grid, routing, clocks and electrical pass; port skew 29.6 ps
+     - frozen, placement, grid, routing, clocks and electrical pass, port skew 29.6 ps
    * - eco1-3
      - at most one new flop on a leaf
      - +20.8
@@ -81,7 +81,7 @@ Runs
      - +20.2
      - +9.1
      - not run
-     - 120 repair cells, no gain; the margin stays at 15
+     - 120 repair cells and no gain, so the margin stays at 15
    * - eco1-6
      - eco1-4 with release 1.0 cells locked through the repair before routing too
      - +20.2
@@ -110,7 +110,7 @@ Legalization
 ------------
 
 Release 1.0 cells were locked while the new cells found free sites, but in eco1-2 six cells (twelve in a later run)
-still moved by one or two sites. They moved in the repair before routing, where repair places its own buffers;
+still moved by one or two sites. They moved in the repair before routing, where repair places its own buffers, and
 locking release 1.0 cells through the whole repair stage (eco1-6) left every one of them in place. In that run hold
 at FF went from +9.2 ps (eco1-4) to +7.9 ps on the scan path from ``r2_data[79]`` to ``r1_data[80]``, which the
 patch does not touch. We have not traced why.
