@@ -117,8 +117,8 @@ It checks the model and the generated files, runs the sign-off command's lock, d
 checks, the 30 and 36 lane runs, the four-state reset check, and the flow through placement with its guards, the
 equivalence of the placed netlist and the early sign-off run in both modes. It then does the same for revision 1
 from the patched copy: the model's tests, the four-state check, the lane runs and the sign-off bench, coverage and
-mutant checks of the ECO's configuration. A clean run took 16 min 23 s (`.ci/run` on a clean clone with an empty HOME,
-at `6c097dd`, with the release bars of run release-1.1 running beside it). Alone, at `8605324`, it took 9 min 32 s.
+mutant checks of the ECO's configuration. A clean run took 10 min 33 s (`.ci/run` on a clean clone with an empty HOME,
+at `8433645`).
 
 `make route` builds release 1.0's routed layout and GDS, `make views` its hand-off views, `make own-checks` runs
 the project's own checks on them. `make eco-source` builds the patched revision-1 sources under `build/eco1/src`,
