@@ -40,8 +40,9 @@ $(PLATFORM_STAMP): FORCE
 synth: $(SYNTH_DIR)/cpe_slice.v
 
 # RELEASE
-# The hand-off views, the own checks and the run figures are made for release 1.0 by default, and for the layout of
-# ECO 1 with RELEASE=1.1. Release 1.0's files keep their places in the build folder.
+# The hand-off views, the own checks and the run figures are made for release 1.0 by default, for the layout of
+# ECO 1 with RELEASE=1.1 and for the second layout of revision 1 with RELEASE=1.2. Release 1.0's files keep their
+# places in the build folder.
 
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
@@ -56,8 +57,14 @@ else ifeq ($(RELEASE),1.1)
   SIGNOFF_CONFIG = signoff/cpe_slice_eco1.toml
   SIGNOFF_NAME = cpe_slice_eco1
   REVISION = 1
+else ifeq ($(RELEASE),1.2)
+  LAYOUT_RESULTS = $(BUILD)/rec1/flow/results/asap7/cpe_slice/base
+  RELEASE_BUILD = $(BUILD)/release_1_2
+  SIGNOFF_CONFIG = signoff/cpe_slice_rec1.toml
+  SIGNOFF_NAME = cpe_slice_rec1
+  REVISION = 1
 else
-  $(error RELEASE must be 1.0 or 1.1)
+  $(error RELEASE must be 1.0, 1.1 or 1.2)
 endif
 LAYOUT_DEF = $(LAYOUT_RESULTS)/6_final.def
 LAYOUT_GDS = $(LAYOUT_RESULTS)/6_final.gds
@@ -307,6 +314,41 @@ eco-patch: $(ECO_CONES)/patch.tcl
 
 eco-layout: $(ECO_FINAL_GDS) $(ECO_DIR)/cpe_slice_eco1_frozen.toml
 
+# RELEASE 1.2 LAYOUT
+# A new layout of revision 1 from its synthesis, on release 1.0's floorplan. Its settings and hooks stand in
+# flow/rec1/, which release 1.0's flow neither reads nor hashes. The layout is redone when the content of those
+# files, of release 1.0's settings and hooks that they read, or of the constraints changes.
+
+REC1_DIR := $(BUILD)/rec1
+REC1_WORK := $(REC1_DIR)/flow
+REC1_RESULTS := $(REC1_WORK)/results/asap7/cpe_slice/base
+REC1_GDS := $(REC1_RESULTS)/6_final.gds
+REC1_INPUTS = $(FLOW_INPUTS) $(sort $(wildcard $(ROOT)/flow/rec1/*)) $(ROOT)/tools/rec1.mk \
+	$(ROOT)/tools/rec1_hooks.tcl
+REC1_STAMP := $(REC1_DIR)/inputs.sha256
+
+.PHONY: rec1-layout
+
+$(REC1_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(REC1_INPUTS)))
+
+include $(ROOT)/tools/rec1.mk
+
+rec1-layout: $(REC1_GDS)
+
+# The routed layout of release 1.2, drawn as the routed picture of release 1.0.
+REC1_PICTURE := $(REC1_DIR)/cpe_slice_rec1_routed.png
+
+.PHONY: rec1-picture
+
+rec1-picture: $(REC1_PICTURE)
+
+$(REC1_PICTURE): $(REC1_GDS)
+	DEF_FILE=$(REC1_RESULTS)/6_final.def IMAGE_FILE=$(@:.png=_large.png) IMAGE_WIDTH=2400 PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_MASTER=fakeregfile_32x46 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui \
+		$(ROOT)/flow/picture.tcl < /dev/null
+	convert $(@:.png=_large.png) -filter Box -resize 600x450 -strip -colors 64 $@
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the target on its own failure.
 
@@ -336,6 +378,20 @@ ci-revision1: eco-source
 	bash $(ECO_SRC)/tests/four_state.sh
 	bash $(ECO_SRC)/tests/run_lanes.sh
 	signoff run signoff/cpe_slice_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco1
+
+# CENSUS
+# Hold buffers, repair cells and the clock tree of a routed layout, from its sign-off parasitics. The rules stand in
+# tools/census.mk, whose defaults are release 1.1's. With RELEASE=1.2 they take release 1.2's layout, and
+# census-check holds its summary to the targets of release 1.2.
+
+ifeq ($(RELEASE),1.2)
+  CENSUS_ODB = $(LAYOUT_RESULTS)/6_final.odb
+  CENSUS_PARASITICS = $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
+  CENSUS_DIR = $(BUILD)/census/release_1_2
+  CENSUS_RENAMES =
+endif
+
+include $(ROOT)/tools/census.mk
 
 # RUN FIGURES
 # Clock figures and the worst paths by class of the routed layout, for its run record. They read the parasitics and
@@ -368,7 +424,8 @@ SIGNOFF_DEF = $(ROOT)/$(call signoff_file,def)
 SIGNOFF_GDS = $(ROOT)/$(call signoff_file,gds)
 SIGNOFF_NETLIST = $(basename $(SIGNOFF_DEF)).v
 OWN_CHECKS := own-gds-layers own-vt own-layout own-scan-flush own-abstract own-abstract-fault own-views own-views-fault \
-	$(if $(filter 1.1,$(RELEASE)),own-abstract-release own-abstract-release-fault)
+	$(if $(filter 1.1 1.2,$(RELEASE)),own-abstract-release own-abstract-release-fault) \
+	$(if $(filter 1.2,$(RELEASE)),census-check census-check-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -398,7 +455,7 @@ own-abstract-fault: check-abstract-fault
 own-views: check-views
 own-views-fault: check-views-fault
 
-# Release 1.1 keeps release 1.0's abstract: the committed LEF is checked against the ECO's layout, and the rebuilt
+# Releases 1.1 and 1.2 keep release 1.0's abstract: the committed LEF is checked against their layout, and the rebuilt
 # one must equal it in every line but the generator's first, which names the DEF it came from. The fault case
 # compares the LEF with the moved pin instead, and passes only when the comparison fails.
 RELEASE_1_0_LEF := $(ROOT)/views/cpe_slice.lef
@@ -414,9 +471,10 @@ own-abstract-release-fault: check-abstract-fault
 	! $(call same_abstract,$(ABSTRACT_FAULT)) && echo "abstract: the LEF with a moved pin differs from release 1.0's"
 
 # SIGN-OFF
-# Rebuilds release 1.0 from the checkout and then the ECO of release 1.1 on release 1.0's layout. For each, the
-# sign-off command runs on its own configuration, which also proves the committed views equal to the rebuilt ones,
-# then the own checks and the run figures. All of them always run, and the target fails if any fails. Misses that
+# Rebuilds release 1.0 from the checkout, then the ECO of release 1.1 on release 1.0's layout, then release 1.2's
+# layout of revision 1. For each, the sign-off command runs on its own configuration, which also proves the committed
+# views equal to the rebuilt ones, then the own checks and the run figures (with release 1.2's port paths at release
+# 1.1's clock arrivals). All of them always run, and the target fails if any fails. Misses that
 # stand in signoff/pending leave the verdict open, not failed.
 
 .PHONY: signoff release-signoff release-picture
@@ -428,6 +486,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory RELEASE=1.0 release-signoff || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.1 release-signoff || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.2 release-signoff || status=1; \
 	exit $$status
 
 release-signoff: views release-picture
@@ -435,10 +494,13 @@ release-signoff: views release-picture
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory clock-figures path-classes command-path || status=1; \
+	$(if $(filter 1.2,$(RELEASE)),$(MAKE) --no-print-directory port-arrivals || status=1;) \
 	exit $$status
 
 ifeq ($(RELEASE),1.0)
 release-picture: route-picture
-else
+else ifeq ($(RELEASE),1.1)
 release-picture: eco-picture eco-layout
+else
+release-picture: rec1-picture
 endif

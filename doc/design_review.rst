@@ -179,3 +179,69 @@ the plan was fixed. No requirement was eased. The runs named in the last column 
        bit is reset.
      - Run ``packets`` (probes at ``0x007`` and ``0x00F``) and run ``reset_traffic`` (a reset in mid-traffic with a
        slip in the discarded slots).
+
+Review of recovery 1
+--------------------
+
+The plan of release 1.2 (a second layout of revision 1 that removes the causes of release 1.1's hold buffers and
+slow clock tree) was reviewed by reading, against release 1.1's census and the integration notes, before the layout
+was changed. Each finding below was checked against the plan, and the plan was fixed. No target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - REC-1
+     - serious
+     - The chip clocks its equalizer and demapper registers at the block's insertion delay (329.4, 233.5 and 179.4 ps
+       in release 1.1). A tree of 250 ps at SS is near 136 ps at FF, so a chip balanced for release 1.1 captures
+       demapper data about 43 ps after the new mean, against +35.7 ps of output hold.
+     - The insertion delay at each corner is a hand-off figure. It is published with its change from release 1.1 in
+       the integration notes and the timing models, and the port paths are reported with the chip's registers at
+       release 1.1's mean arrivals.
+     - The integration notes, release 1.2, and ``make port-arrivals RELEASE=1.2`` at SS and FF (run release-1.2).
+   * - REC-2
+     - serious
+     - Clocking only the input registers early moves hold from the ports onto the one-cell R1 to R2 copies (368 data
+       bits and 64 reply bits) and onto ``rst_q`` to ``in_ready``, so a few hundred buffers come back.
+     - R1, R2 and the ``in_ready`` path share the early branch, so that the offset falls on the paths into the delay
+       line, with the offset derived from the SS and FF arrivals against sign-off's 47 ps window and the skew target.
+     - Hold by class at FF on the routed layouts rec1-1 to rec1-6, with R1 to R2 and R2 onward named. The
+       early branch was built and measured, and release 1.2 has none (record of release 1.2, Early branch).
+   * - REC-3
+     - serious
+     - Hold repaired to 5 ps left +2.7 ps at sign-off (run signoff-4), below the +7.9 ps floor. The 12 ps margin
+       exists for the loss to extraction and for the chip's flat timing.
+     - The 12 ps repair margin stays and is not a candidate for savings.
+     - Hold at FF against the floor in the sign-off of release 1.2, both modes.
+   * - REC-4
+     - serious
+     - Feeding the SRAM clock buffers from an earlier net adds lead that doubles at SS, where the typical-only view's
+       read data are fixed. The taps of run route-2 cost 247 buffers, and SRAM read hold at SS was +51.8 ps.
+     - The 50 ps lead rule stays, SRAM read hold at SS is a margin, and the buffers' input slew is met by a sized
+       buffer at the chosen tap.
+     - SRAM read hold at SS and the slew at every clock pin at TT in the census of release 1.2.
+   * - REC-5
+     - serious
+     - Run route-skew bounded skew at 30 ps and cut the hold buffers of the tree step from 2,799 to 1,737, but repair
+       after global routing added 543 setup and 589 hold buffers and the area stayed at 8,599 um2. Judged after the
+       tree, it looked 1,000 buffers better.
+     - Candidates are judged after global routing and its repair, setup and hold buffers counted together, and
+       confirmed on the routed, extracted layout. Route-skew enters the census.
+     - The census of release 1.1 and the record of release 1.2, with buffers counted by stage.
+   * - REC-m
+     - minor
+     - Editing the flow's settings or the shared hooks in place changes files that release 1.0's flow hashes, so its
+       views and release 1.1's frozen table stop rebuilding. An M7 strap change alters the abstract. The area target
+       did not follow from the buffer target, an RVT tree is unlikely to reach 250 ps, the 47 ps window is sign-off's
+       own clock check, and a late-to-early scan order leaves ``scan_out`` hold at early chain ends.
+     - Release 1.2's settings and hooks stand in files of their own, grid changes stay on M6 and below, the area
+       target is 7,780 um2 from the buffer arithmetic, LVT clock cells are allowed with insertion of at most 260 ps,
+       the window is named as sign-off's, and the scan order counts ``scan_out`` hold.
+     - The rebuilt checks of releases 1.0 and 1.1, the abstract check on release 1.2, the goals of
+       ``signoff/cpe_slice_rec1.toml`` and the scan order report.
