@@ -273,3 +273,75 @@ this note are release 1.0's. Those that differ in release 1.1 (run release-1.1):
      - 118.7 mW
 
 Static IR drop (VDD 2.64%, VSS 1.50% fed along the straps) is the same in both releases.
+
+Release 1.2
+-----------
+
+Release 1.2 is a second layout of revision 1: the function, registers and ports of release 1.1, laid out anew on
+release 1.0's floorplan with a faster clock tree and a fifth of the hold buffers. The ports, the pins and their
+positions, the pin order, the outline, the M7 power pins and the abstract are those of release 1.0, and an own check
+of every release 1.2 build proves release 1.0's committed abstract against the new routed DEF and GDS and finds the
+rebuilt abstract equal to it below the header. The timing models are rebuilt from the new layout and committed in
+``views/release_1_2/`` under the same names.
+
+The clock's insertion delay changes, and the chip must follow it. The port budgets still count from the mean arrival
+at the block's registers, which is now about 96 ps earlier at SS and 36 ps earlier at FF (run release-1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay, release 1.1 (ps)
+     - Mean insertion delay, release 1.2 (ps)
+     - Change (ps)
+     - Earliest to latest register, release 1.2 (ps)
+   * - SS
+     - 329.4
+     - 233.4
+     - -96.0
+     - 224.0 to 242.3
+   * - TT
+     - 233.5
+     - 175.3
+     - -58.2
+     - 166.8 to 182.1
+   * - FF
+     - 179.4
+     - 143.0
+     - -36.4
+     - 134.7 to 149.2
+
+A chip balanced for release 1.1 that keeps its equalizer and demapper registers at release 1.1's arrivals still meets
+every port check, but with no margin on output hold at FF: timed so, the worst output hold at FF is +0.6 ps
+(``out_data[84]``), against +37.7 ps with the chip's registers at release 1.2's mean. Input setup at SS falls from
++197.2 to +122.3 ps, and ``rst_n`` to ``in_ready`` keeps +81.2 ps of setup and +27.0 ps of hold (``make
+port-arrivals RELEASE=1.2``, the layout tool's readings). The chip should move the clock of those registers to
+release 1.2's insertion delay at each corner.
+
+Other figures that differ in release 1.2 (run release-1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Port registers from the mean arrival, SS
+     - 31.6 ps
+     - 8.3 ps
+   * - Worst setup and hold inside the block
+     - +20.2 ps, +7.9 ps
+     - +29.2 ps, +12.5 ps
+   * - Power on the workload at TT
+     - 118.7 mW
+     - 116.6 mW
+   * - SRAM clock lead at FF, at the launching registers
+     - 33 to 62 ps
+     - 33.5 to 49.6 ps
+   * - SRAM input hold at FF (estimate, ``make path-classes``)
+     - +19.6 ps
+     - +22.0 ps
+
+The scan chains hold the same 7,546 flops in 16 chains of 471 or 472, in a new order, so a test program written for
+release 1.1's chains must take release 1.2's order from its netlist. Static IR drop (VDD 2.64%, VSS 1.50% fed along
+the straps) is the same as in release 1.1.

@@ -6,8 +6,11 @@ floorplan, with the settings of ``flow/rec1/config.mk`` and the hooks in ``flow/
 three to four minutes from the netlist to the GDS on eight threads, and gives the same DEF byte for byte when it is
 run again. Each run below changed one or two things against the one before. They were judged after global routing
 and its repair, where release 1.2's hold buffers are inserted, by the layout tool's estimate (setup at SS, hold at
-FF), and by a count of the hold buffers of the final DEF by the class of the path they sit on. Only the last run was
-timed in sign-off, in run release-1.2.
+FF), and by a count of the hold buffers of the final DEF by the class of the path they sit on. Sign-off timed three
+of them. The slack, electrical and clocks checks ran on rec1-3 (setup +34.6 ps at SS against +3.0 ps in the estimate after
+global routing, and hold +10.3 ps at FF; the clocks check was stopped unfinished when rec1-4 superseded the layout). A whole run on release 1.2's layout stopped in every netlist check, because its netlist reader refused a
+cell and a net of the same name, and a whole run on the renamed layout passed every check but the record, which needs
+the recorded run. Run release-1.2 then signed it off.
 
 Settings that every run shares
 ------------------------------

@@ -308,3 +308,92 @@ paths rest on the macro's typical view.
      - 0 (DRC and router)
      - 8,032 (cells, sign-off's count)
      - release_1_1
+   * - rec1-1
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - release 1.2 layout, global route and detailed route: new LVT tree, early branch of R1, R2 and ``rst_q`` (20 ps at SS), hold repaired after the tree and after global routing
+     - +3.2 (estimate)
+     - 0
+     - +12.3 (estimate)
+     - not kept
+     - 0 (router)
+     - not read
+     - rec1
+   * - rec1-2
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - release 1.2 layout, global route and detailed route: rec1-1 with hold repaired once, after global routing, and clock nets on M5 and M6
+     - +3.1 (estimate)
+     - 0
+     - +12.0 (estimate)
+     - 1 track on 1 edge
+     - 0 (router)
+     - not read
+     - rec1
+   * - rec1-3
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - release 1.2 layout, global route and detailed route: rec1-2 with ``rst_q`` off the branch and HB3 and HB4 hold cells; slack, electrical and clocks of sign-off in part (setup +34.6, hold +10.3)
+     - +3.0 (estimate)
+     - 0
+     - +12.2 (estimate)
+     - not kept
+     - 0 (router)
+     - not read
+     - rec1
+   * - rec1-4
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - release 1.2 layout, global route and detailed route: no early branch, buffers barred in hold repair
+     - +12.9 (estimate)
+     - 0
+     - +4.3 (estimate)
+     - not kept
+     - 0 (router)
+     - not read
+     - rec1
+   * - rec1-5
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - release 1.2 layout, global route and detailed route: rec1-4 with the scan chains stitched again along the tree
+     - +14.0 (estimate)
+     - 0
+     - +2.6 (estimate)
+     - 0
+     - 0 (router)
+     - not read
+     - rec1
+   * - rec1-6
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - release 1.2 layout, global route and detailed route: rec1-5 with an early branch of R1, R2 and the SRAM write registers (25 ps at SS)
+     - +14.9 (estimate)
+     - 0
+     - +1.9 (estimate)
+     - 0
+     - 0 (router)
+     - not read
+     - rec1
+   * - rec1-8
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - release 1.2 layout, global route and detailed route: rec1-5 without the tree option that builds register latencies as skew
+     - +13.7 (estimate)
+     - 0
+     - +2.7 (estimate)
+     - 0
+     - 0 (router)
+     - not read
+     - rec1
+   * - release-1.2
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - SIGNOFF PASS of the three configurations by make signoff on a clean clone at ``d0d165f`` with the views;
+       release 1.2's release bars
+     - +29.2
+     - 0
+     - +12.5
+     - 0
+     - 0 (DRC and router)
+     - 7,698 (cells, sign-off's count)
+     - release_1_2

@@ -31,3 +31,19 @@ cpe_slice_eco1,setup_slack_ns,0.020166
 cpe_slice_eco1,synth_cells,48497
 cpe_slice_eco1,timed_endpoints,32408
 cpe_slice_eco1,wire_length_um,311838
+cpe_slice_rec1,beats_per_cycle,1
+cpe_slice_rec1,bench_lanes,36
+cpe_slice_rec1,bench_latency_cycles,22
+cpe_slice_rec1,bench_symbols_per_cycle,36
+cpe_slice_rec1,cell_area_um2,7697.93
+cpe_slice_rec1,core_area_um2,20656.9
+cpe_slice_rec1,die_area_um2,21289.1
+cpe_slice_rec1,excepted_endpoints,0
+cpe_slice_rec1,exceptions,2
+cpe_slice_rec1,hold_slack_ns,0.012484
+cpe_slice_rec1,period_ns,0.941
+cpe_slice_rec1,power_mw,116.624
+cpe_slice_rec1,setup_slack_ns,0.029159
+cpe_slice_rec1,synth_cells,48497
+cpe_slice_rec1,timed_endpoints,32408
+cpe_slice_rec1,wire_length_um,292288

@@ -4,6 +4,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set lead $::env(SRAM_CLOCK_LEAD)
 
+# SRAM TAPS
+# These procedures repeat those of release 1.0's hook, which cannot be shared without changing a file that release
+# 1.0's flow hashes.
+
 # The clock pin of the register that launches into a macro input through buffers and inverters, or NULL.
 proc launching_register {iterm} {
   set net [$iterm getNet]

@@ -1,6 +1,7 @@
 # REPAIR ON GLOBAL ROUTES
 # The stock repair after global routing is off, because it repairs setup and hold in one call. Here setup goes
-# first, and hold follows with the kit's hold cells allowed.
+# first, and hold follows with the kit's HB3 and HB4 hold cells in place of buffers, so that one cell covers what took
+# two or three buffers.
 
 estimate_parasitics -global_routing
 repair_design_helper
