@@ -6,7 +6,7 @@ carrier phase from two known pilots per beat with an 8-tap Wiener smoother whose
 variance, and derotates every symbol. It is built for ASAP7 with M8 and M9 removed, in a 168.480 x 126.360 um
 rectangle whose north-east quarter is left to the chip's frequency-offset estimator.
 
-Two releases stand in this repository. Both are signed off.
+Three releases stand in this repository. All three are signed off.
 
 - **Release 1.0** (commit `2adad1a`, RTL frozen at `3762bbb`): run release-1.0 gave SIGNOFF PASS (`make signoff` on
   a clean clone, with `--record`) and passed the release bars (`signoff run signoff/cpe_slice.toml --release`,
@@ -18,35 +18,46 @@ Two releases stand in this repository. Both are signed off.
   ECO) gave SIGNOFF PASS for both configurations, and the own checks of both passed. The release bars of the ECO's
   configuration (`signoff run signoff/cpe_slice_eco1.toml --release` on the same build) gave SIGNOFF PASS with 31
   checks passed and nothing pending.
+- **Release 1.2** (commit `d0d165f`) is a second layout of revision 1 (recovery 1): the function, ports, pins and
+  abstract of release 1.1, laid out anew from the revision-1 synthesis on release 1.0's floorplan, with an LVT clock
+  tree, the scan chains stitched again along it and hold repaired once with the kit's hold cells. It has 933 hold
+  buffers against release 1.1's 4,341 and a mean insertion delay of 233.4 ps at SS against 329.4 ps. Run
+  release-1.2 (`make signoff` on a clean clone at `d0d165f`, with `--record`, 91 minutes) rebuilt and signed off
+  all three releases: SIGNOFF PASS for the three configurations, and the own checks of all three passed, release
+  1.2's census targets among them. The release bars of release 1.2 (`signoff run signoff/cpe_slice_rec1.toml
+  --release` on the same build) gave SIGNOFF PASS with 31 checks passed and nothing pending. Commits after
+  `d0d165f` change only documents, run records, two comments in `flow/rec1/` and the recorded rows of
+  `runs/signoff.csv`.
 
-![Routed layout of release 1.1, with the ECO's cells marked in green](runs/eco1_layout.png)
+![Routed layout of release 1.2](runs/release_1_2_layout.png)
 
 ## Targets
 
 SRAM timing and power rest on the macro's typical view and are estimates. The figures of release 1.0 come from run
-release-1.0 at `2adad1a` (and were the same in run release-1.1), those of release 1.1 from run release-1.1 at
-`529ae6b`. The main figures of both are in `runs/signoff.csv`.
+release-1.0 at `2adad1a` (and were the same in runs release-1.1 and release-1.2), those of release 1.1 from run
+release-1.1 at `529ae6b` (the same in run release-1.2), and those of release 1.2 from run release-1.2 at `d0d165f`.
+The main figures of all three are in `runs/signoff.csv`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Run |
-| --- | --- | --- | --- | --- |
-| Latency, input port to output port | at most 24 cycles | 22 | 22 | bench workload |
-| Throughput | at least 30 symbols and one beat per cycle | 36 symbols, 1 beat | 36 symbols, 1 beat | bench workload |
-| Lanes | 30 to 36, nearest 50,000 instances | 36 (48,036 at synthesis) | 36 (48,497 at synthesis) | sign-off |
-| Outline | 21,284 to 21,294 um2 (168.480 x 126.360 um) | 21,289 um2 | 21,289 um2 | sign-off |
-| Setup at SS, both modes, extracted | 0 ps | +27.9 ps | +20.2 ps | sign-off |
-| Hold at FF, both modes, extracted | 0 ps | +9.6 ps | +7.9 ps | sign-off |
-| Port registers from the mean clock arrival | at most 47 ps (5% of the period) | 27.8 ps | 31.6 ps | sign-off |
-| Static IR drop per rail (TT, 3 mW per SRAM) | 3% | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | sign-off |
-| SLVT share of instances | at most 28% | 0% | 0% | own check |
-| Starting utilization over the L-shaped core | 53% | 53.21% | 53.21% (the floorplan of 1.0) | own check |
-| Scan chains | at most 1,000 flops | 16 of 468 to 469 | 16 of 471 to 472 | own check |
-| No shape on M8, M9, V7, V8, V9 in the GDS | none | none | none | own check |
-| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | sign-off |
-| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
-| Abstract against the routed DEF and GDS | exact | equal, 35 checks | release 1.0's abstract, equal, 35 checks | own check |
-| Timing models against the routed block | 1 ps plus the port wire's slew growth | within it, 5 models | within it, 5 models | own check |
-| Committed views against the rebuilt ones | equal | equal | equal (models and frozen table) | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Run |
+| --- | --- | --- | --- | --- | --- |
+| Latency, input port to output port | at most 24 cycles | 22 | 22 | 22 | bench workload |
+| Throughput | at least 30 symbols and one beat per cycle | 36 symbols, 1 beat | 36 symbols, 1 beat | 36 symbols, 1 beat | bench workload |
+| Lanes | 30 to 36, nearest 50,000 instances | 36 (48,036 at synthesis) | 36 (48,497 at synthesis) | 36 (48,497 at synthesis) | sign-off |
+| Outline | 21,284 to 21,294 um2 (168.480 x 126.360 um) | 21,289 um2 | 21,289 um2 | 21,289 um2 | sign-off |
+| Setup at SS, both modes, extracted | 0 ps (1.2: +20.2 ps) | +27.9 ps | +20.2 ps | +29.2 ps | sign-off |
+| Hold at FF, both modes, extracted | 0 ps (1.2: +7.9 ps) | +9.6 ps | +7.9 ps | +12.5 ps | sign-off |
+| Port registers from the mean clock arrival | at most 47 ps (5% of the period) | 27.8 ps | 31.6 ps | 8.3 ps | sign-off |
+| Static IR drop per rail (TT, 3 mW per SRAM) | 3% | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | sign-off |
+| SLVT share of instances | at most 28% | 0% | 0% | 0% | own check |
+| Starting utilization over the L-shaped core | 53% | 53.21% | 53.21% (the floorplan of 1.0) | 53.21% (the floorplan of 1.0) | own check |
+| Scan chains | at most 1,000 flops | 16 of 468 to 469 | 16 of 471 to 472 | 16 of 471 to 472, ordered along the tree | own check |
+| No shape on M8, M9, V7, V8, V9 in the GDS | none | none | none | none | own check |
+| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
+| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| Abstract against the routed DEF and GDS | exact | equal, 35 checks | release 1.0's abstract, equal, 35 checks | release 1.0's abstract, equal, 35 checks | own check |
+| Timing models against the routed block | 1 ps plus the port wire's slew growth | within it, 5 models | within it, 5 models | within it, 5 models | own check |
+| Committed views against the rebuilt ones | equal | equal | equal (models and frozen table) | equal (models) | sign-off |
 
 The ECO's own goals, set from the patch before the run (`signoff/cpe_slice_eco1.toml`), and its frozen check:
 
@@ -57,6 +68,23 @@ The ECO's own goals, set from the patch before the run (`signoff/cpe_slice_eco1.
 | Release 1.0 cells moved | none | 0 |
 | Nets rerouted | at most 3,298 | 2,381 |
 | Ports, pins, pin order, outline, logic outside the patch | unchanged | unchanged (155 patch registers excepted by name) |
+
+Release 1.2's own targets, from the plan of recovery 1, with release 1.1's figures from its census (run census-1.1).
+The first five are goals of `signoff/cpe_slice_rec1.toml`, the rest the census check of `make own-checks
+RELEASE=1.2`:
+
+| Release 1.2 figure | Target | Release 1.1 | Release 1.2 | Run |
+| --- | --- | --- | --- | --- |
+| Standard cell area (`cell_area_um2`) | at most 7,780 um2 | 8,032.3 um2 | 7,697.9 um2 | sign-off |
+| Power on the workload at TT (`power_mw`) | at most 117.7 mW | 118.72 mW | 116.62 mW | sign-off |
+| Wire length (`wire_length_um`) | at most 311,838 um | 311,840 um | 292,288 um | sign-off |
+| Setup at SS, hold at FF, both modes | at least +20.2 ps, +7.9 ps | +20.2 ps, +7.9 ps | +29.2 ps, +12.5 ps | sign-off |
+| Ports, pins, pin order and outline against release 1.1's routed DEF | unchanged | | unchanged | sign-off |
+| Hold buffers | at most 1,000 | 4,341 | 933 | own check |
+| Mean insertion delay of `clk` at SS | at most 260 ps | 329.4 ps | 233.4 ps | own check |
+| Skew over all registers at SS | at most 50 ps | 77.6 ps | 18.3 ps | own check |
+| Slew at any clock pin of the tree at TT | at most 60 ps | 142.9 ps | 55.0 ps | own check |
+| SRAM read hold at SS (estimate) | at least release 1.1's | +40.8 ps | +78.7 ps | own check |
 
 ## Status
 
@@ -87,24 +115,44 @@ Closed for release 1.1 (ECO 1):
   timing models rebuilt and committed in `views/release_1_1/`. `runs/release_1_1.rst` compares both releases by
   class.
 
+Closed for release 1.2 (recovery 1, second layout of revision 1):
+- The census of release 1.1 (`make census`, `runs/census_1_1.rst`): hold buffers by class and cause, repair cells,
+  the clock tree by level and branch, the slew at every clock pin and SRAM read hold at SS, with a check that fails
+  on a bad summary.
+- The layout from the revision-1 synthesis (`make rec1-layout`, settings and hooks in `flow/rec1/`, which release
+  1.0's flow neither reads nor hashes): LVT tree cells, SRAM clock tap buffers, scan chains stitched again along the
+  tree, hold repaired once after global routing with the kit's hold cells. `runs/rec1.rst` records the eight layouts
+  that led there, the early branch of the plan among them, built, measured and not kept.
+- `signoff/cpe_slice_rec1.toml` with its goals, the frozen ports, pins, pin order and outline of release 1.1, and
+  the own checks of release 1.2: the census targets, release 1.0's abstract proved against the new layout, the
+  timing models in `views/release_1_2/`, the scan flush of the new chains, and the port paths timed at release 1.1's
+  clock arrivals (`make port-arrivals RELEASE=1.2`). `runs/release_1_2.rst` compares release 1.1 and 1.2 by census
+  line and by class, and the integration notes give the new insertion delays.
+
 Open:
 - The sign-off IR analysis adds the 3 mW of the limits to the power of the SRAM's own Liberty view, about 8.9 mW a
   macro in all, so the drop figures are pessimistic against the requirement's estimate.
 - Fed only where the M7 straps end at the block's edges, the block drops 25.1% on VDD and 22.1% on VSS (run
-  ir-edges), so the chip must feed the straps along their length. Fed so, the block leaves 0.36% of the 3% on VDD
-  to the chip's grid.
-- Hold at FF has under 20 ps of margin in several classes. Release 1.0: scan shift (+9.6 ps), the input ports
-  (+14.3 ps, +12.7 ps in shift), SRAM writes (+17.2 ps) and the phase fanout (+16.5 and +19.3 ps). Release 1.1: scan
-  shift +7.9 ps, the input ports +13.8 ps (+12.2 in shift), SRAM writes (+17.2 ps) and the phase fanout (+16.4 and
-  +17.0 ps).
+  ir-edges, release 1.0), so the chip must feed the straps along their length. Fed so, the block leaves 0.36% of the
+  3% on VDD to the chip's grid.
+- Hold at FF has under 20 ps of margin in several classes. Release 1.1: scan shift +7.9 ps, the input ports +13.8 ps
+  (+12.2 in shift), SRAM writes (+17.2 ps) and the phase fanout (+16.4 and +17.0 ps). Release 1.2: scan shift
+  +12.5 ps (the repair margin), the input ports +16.9 ps (+16.1 in shift).
+- Release 1.2 moves the clock's insertion delay 96 ps earlier at SS and 36 ps at FF. A chip balanced for release 1.1
+  still meets every port check but keeps only +0.6 ps of output hold at FF, so it must move its demapper and
+  equalizer registers' clock to release 1.2's figures (`doc/integration.rst`, Release 1.2).
+- Release 1.2's input ports still carry 818 hold buffers (1.7 an input). Their need is set by the derates on the two
+  whole clock paths of a port check, which get no pessimism removal. The plan's early branch for them was built and
+  not kept (`runs/rec1.rst`), and the plan's fewer tree levels were not reached (7 or 8 cells above a register).
 - Release 1.1 lost 7.7 ps of setup against release 1.0 on release 1.0 paths whose launching registers also feed the
-  patch, and 77 ps on the R1 to R2 command path, which keeps +57.1 ps (`runs/release_1_1.rst`).
-- A new flop's clock pin in release 1.1 sees 53.3 ps of slew at TT, within sign-off's 60 ps, and 65.8 ps at SS.
-  One clock gate's clock pin sees 62.6 ps at TT in both releases, and the inputs of the SRAM clock buffers 140 to
-  156 ps. Sign-off judges none of these but the first.
+  patch, and 77 ps on the R1 to R2 command path, which keeps +57.1 ps (`runs/release_1_1.rst`). Release 1.2 has
+  +126.0 ps there.
+- A new flop's clock pin in release 1.1 sees 53.3 ps of slew at TT, and the inputs of its SRAM clock buffers 132 to
+  143 ps. In release 1.2 no clock pin of the tree sees over 55.0 ps at TT, but 11 see over 60 ps at SS (67.9 ps at
+  worst, a leaf buffer's input). Sign-off judges only the register pins.
 - The SRAM cells in the GDS are empty, because the kit's register file has no layout.
 - The kit's technology LEF has no OVERLAP layer, so a reader drops the abstract's L-shaped outline with a warning.
-- Limits remark: `cells = 100000` in the locked limits (both configurations) lets sign-off accept 150,000 cells
+- Limits remark: `cells = 100000` in the locked limits (all three configurations) lets sign-off accept 150,000 cells
   against about 50,000 in the requirements.
 
 ## Use
@@ -117,16 +165,17 @@ It checks the model and the generated files, runs the sign-off command's lock, d
 checks, the 30 and 36 lane runs, the four-state reset check, and the flow through placement with its guards, the
 equivalence of the placed netlist and the early sign-off run in both modes. It then does the same for revision 1
 from the patched copy: the model's tests, the four-state check, the lane runs and the sign-off bench, coverage and
-mutant checks of the ECO's configuration. A clean run took 10 min 33 s (`.ci/run` on a clean clone with an empty HOME,
-at `8433645`).
+mutant checks of the ECO's configuration. A clean run took 11 min 45 s (`.ci/run` on a clean clone with an empty HOME,
+at `d0d165f`, beside the release run).
 
 `make route` builds release 1.0's routed layout and GDS, `make views` its hand-off views, `make own-checks` runs
 the project's own checks on them. `make eco-source` builds the patched revision-1 sources under `build/eco1/src`,
-`make eco-layout` the ECO on release 1.0's routed database, and `RELEASE=1.1` points `views`, `own-checks`,
-`clock-figures`, `path-classes` and `command-path` at the ECO's layout. `make signoff` does all of that for both
-releases and runs both sign-off configurations (about 70 minutes). The release bars are a run of their own, after a
-recorded one: `signoff run signoff/cpe_slice.toml --release` and `signoff run signoff/cpe_slice_eco1.toml
---release`.
+`make eco-layout` the ECO on release 1.0's routed database, and `make rec1-layout` release 1.2's layout. `RELEASE=1.1`
+or `RELEASE=1.2` points `views`, `own-checks`, `clock-figures`, `path-classes` and `command-path` at that release's
+layout, and with `RELEASE=1.2` also `census` and `port-arrivals`. `make census` alone counts release 1.1. `make
+signoff` does all of that for the three releases and runs the three sign-off configurations (about 100 minutes).
+The release bars are a run of their own, after a recorded one: `signoff run signoff/NAME.toml --release` for
+`cpe_slice`, `cpe_slice_eco1` and `cpe_slice_rec1`.
 
 The project needs the machine's `signoff` command, OpenROAD with its flow scripts and the ASAP7 platform in
 `$FLOW_HOME`, KLayout, Verilator, ImageMagick (for the layout picture) and Python 3. The synthesis, layout,
@@ -142,11 +191,11 @@ simulation and equivalence tools, their versions and the steps each one runs are
 | `model/` | reference model and the coefficient generator |
 | `tests/` | case generator, generated cases and the check scripts |
 | `constraints/` | SDC for both modes |
-| `flow/` | flow settings and hooks: outline, pins, SRAMs, power grid, scan, clock tree, routing, checks, and the ECO's stages |
-| `scripts/` | platform derivation, the own layout checks, the view writers and checks, the run figures |
-| `signoff/` | sign-off configurations of both releases, the locked limits, the ECO's frozen table and the power analysis setups |
+| `flow/` | flow settings and hooks: outline, pins, SRAMs, power grid, scan, clock tree, routing, checks, the ECO's stages, and release 1.2's settings and hooks in `flow/rec1/` |
+| `scripts/` | platform derivation, the own layout checks, the view writers and checks, the run figures, the census and the port paths at release 1.1's arrivals |
+| `signoff/` | sign-off configurations of the three releases, the locked limits, the ECO's frozen table and the power analysis setups |
 | `eco/` | ECO 1: the patches of the RTL, the model and the tests, the registers whose cones the patch replaces, and the ECO's design description |
 | `doc/` | specification, interface note, design review, verification, integration notes |
-| `views/` | the committed LEF abstract and Liberty models, generated by `make views`, and release 1.1's models in `views/release_1_1/` |
+| `views/` | the committed LEF abstract and Liberty models, generated by `make views`, and the models of releases 1.1 and 1.2 in `views/release_1_1/` and `views/release_1_2/` |
 | `runs/` | run table, run records and pictures |
 | `tools/` | everything that names the tools |
