@@ -17,6 +17,9 @@ CENSUS_RENAMES ?= $(BUILD)/eco1/stages/5_repair.txt $(BUILD)/eco1/stages/7_route
 # repair and design repair (slew, capacitance, fan-out).
 CENSUS_NAMES := hold:hold input:input output:output rebuffer:setup load_slew:design
 
+# Register groups clocked apart on purpose, as NAME=PATTERN, whose skew the census reports on its own
+CENSUS_GROUPS ?=
+
 CENSUS_CORNERS := SS TT FF
 CENSUS_FILES := $(foreach corner,$(CENSUS_CORNERS),$(CENSUS_DIR)/corner_$(corner).txt)
 CENSUS_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)
@@ -26,18 +29,19 @@ CENSUS_SCRIPT = python3 $(ROOT)/scripts/census.py
 
 census: $(CENSUS_DIR)/summary.txt
 
-$(CENSUS_DIR)/corner_%.txt: $(ROOT)/scripts/census.tcl $(ROOT)/constraints/cpe_slice.sdc $(CENSUS_ODB) \
+$(CENSUS_DIR)/corner_%.txt: $(ROOT)/scripts/census.tcl $(RELEASE_SDC) $(CENSUS_ODB) \
 		$(CENSUS_PARASITICS)/%.spef $(CENSUS_RENAMES)
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 ODB_FILE=$(CENSUS_ODB) CORNER=$* \
-		SPEF_FILE=$(CENSUS_PARASITICS)/$*.spef SDC_FILE=$(ROOT)/constraints/cpe_slice.sdc CENSUS_FILE=$@ \
+		SPEF_FILE=$(CENSUS_PARASITICS)/$*.spef SDC_FILE=$(RELEASE_SDC) CENSUS_FILE=$@ \
 		CENSUS_NAMES="$(CENSUS_NAMES)" CENSUS_RENAMES="$(CENSUS_RENAMES)" \
 		$(LAYPNR) -threads 4 -exit $(ROOT)/scripts/census.tcl > $(@:.txt=.log) 2>&1 || \
 		{ tail -n 2 $(@:.txt=.log); exit 1; }
 
 $(CENSUS_DIR)/summary.txt: $(ROOT)/scripts/census.py $(CENSUS_FILES) $(CENSUS_DEF) $(CENSUS_SIGNOFF)report.json
 	$(CENSUS_SCRIPT) report $(CENSUS_FILES) --def $(CENSUS_DEF) --names "$(CENSUS_NAMES)" \
-		--liberty $(CENSUS_LIBERTY) --signoff-dir $(CENSUS_SIGNOFF) --report $(CENSUS_DIR)/census.txt --summary $@
+		--liberty $(CENSUS_LIBERTY) --signoff-dir $(CENSUS_SIGNOFF) --report $(CENSUS_DIR)/census.txt --summary $@ \
+		$(addprefix --group ,$(CENSUS_GROUPS))
 	cat $@
 
 # RELEASE 1.2 LIMITS
@@ -92,7 +96,7 @@ $(CENSUS_DIR)/ports_%.txt: FORCE
 	rm -f $@ $(@:.txt=.rpt)
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 ODB_FILE=$(CENSUS_ODB) CORNER=$* \
-		SPEF_FILE=$(CENSUS_PARASITICS)/$*.spef SDC_FILE=$(ROOT)/constraints/cpe_slice.sdc \
+		SPEF_FILE=$(CENSUS_PARASITICS)/$*.spef SDC_FILE=$(RELEASE_SDC) \
 		PORT_ARRIVAL=$(PORT_ARRIVAL_$*) PORTS_FILE=$@ \
 		$(LAYPNR) -threads 4 -exit $(ROOT)/scripts/port_arrivals.tcl > $(@:.txt=.log) 2>&1 || \
 		{ tail -n 2 $(@:.txt=.log); exit 1; }

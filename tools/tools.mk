@@ -70,7 +70,7 @@ $(EQCHECK_PLACE_DIR)/equivalent: $(PLACED_DEF) $(ROOT)/tools/eqcheck_place.yaml
 FIGURES_DIR := $(RELEASE_BUILD)/run_figures
 SIGNOFF_RUN := $(BUILD)/signoff/$(SIGNOFF_NAME)
 FIGURES_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb \
-	SDC_FILE=$(ROOT)/constraints/cpe_slice.sdc PATH_CLASSES_REVISION=$(REVISION)
+	SDC_FILE=$(RELEASE_SDC) PATH_CLASSES_REVISION=$(REVISION)
 
 $(FIGURES_DIR)/clock_%.txt: FORCE
 	mkdir -p $(@D)
@@ -107,7 +107,7 @@ VIEWS_LOG_DIR := $(RELEASE_BUILD)/views_log
 VIEWS_ROUTED := $(LAYOUT_RESULTS)
 VIEWS_INPUTS := $(ROOT)/scripts/views_load.tcl $(VIEWS_ROUTED)/6_final.gds
 VIEWS_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_ROUTED)/6_final.odb \
-	VIEWS_LAYOUT_NAME=$(patsubst $(ROOT)/%,%,$(VIEWS_ROUTED))/6_final.odb VIEWS_SDC=$(ROOT)/constraints/cpe_slice.sdc \
+	VIEWS_LAYOUT_NAME=$(patsubst $(ROOT)/%,%,$(VIEWS_ROUTED))/6_final.odb VIEWS_SDC=$(RELEASE_SDC) \
 	$(LAYPNR) -no_init -no_splash -threads 4 -exit
 
 # The session's script, its log's name and its own variables
@@ -123,12 +123,12 @@ $(VIEWS_DIR)/cpe_slice.v: $(ROOT)/scripts/views_netlist.tcl $(VIEWS_INPUTS)
 $(VIEWS_DIR)/cpe_slice_%.spef: $(ROOT)/scripts/views_spef.tcl $(VIEWS_INPUTS)
 	$(call views_session,views_spef.tcl,spef_$*,VIEWS_CORNERS=$*)
 
-$(VIEWS_DIR)/cpe_slice_%.sdc: $(ROOT)/scripts/views_sdc.tcl $(ROOT)/constraints/cpe_slice.sdc $(VIEWS_INPUTS) \
+$(VIEWS_DIR)/cpe_slice_%.sdc: $(ROOT)/scripts/views_sdc.tcl $(RELEASE_SDC) $(VIEWS_INPUTS) \
 		$(VIEWS_DIR)/cpe_slice_ss.spef $(VIEWS_DIR)/cpe_slice_tt.spef $(VIEWS_DIR)/cpe_slice_ff.spef
 	$(call views_session,views_sdc.tcl,sdc_$*,VIEWS_CORNERS="ss tt ff" VIEWS_MODE=$*)
 
 # One rule for each corner, whose stem is the mode
-VIEWS_LIBERTY_INPUTS := $(ROOT)/scripts/views_liberty.tcl $(ROOT)/constraints/cpe_slice.sdc $(VIEWS_INPUTS)
+VIEWS_LIBERTY_INPUTS := $(ROOT)/scripts/views_liberty.tcl $(RELEASE_SDC) $(VIEWS_INPUTS)
 
 $(VIEWS_DIR)/cpe_slice_%_ss.lib: $(VIEWS_DIR)/cpe_slice_ss.spef $(VIEWS_LIBERTY_INPUTS)
 	$(call views_session,views_liberty.tcl,liberty_$*_ss,VIEWS_CORNERS=ss VIEWS_MODE=$*)
