@@ -41,8 +41,8 @@ synth: $(SYNTH_DIR)/cpe_slice.v
 
 # RELEASE
 # The hand-off views, the own checks and the run figures are made for release 1.0 by default, for the layout of
-# ECO 1 with RELEASE=1.1 and for the second layout of revision 1 with RELEASE=1.2. Release 1.0's files keep their
-# places in the build folder.
+# ECO 1 with RELEASE=1.1, for the second layout of revision 1 with RELEASE=1.2 and for speed grade 2 with
+# RELEASE=1.3, which alone reads the grade's constraints. Release 1.0's files keep their places in the build folder.
 
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
@@ -63,9 +63,17 @@ else ifeq ($(RELEASE),1.2)
   SIGNOFF_CONFIG = signoff/cpe_slice_rec1.toml
   SIGNOFF_NAME = cpe_slice_rec1
   REVISION = 1
+else ifeq ($(RELEASE),1.3)
+  LAYOUT_RESULTS = $(BUILD)/grade2/flow/results/asap7/cpe_slice/base
+  RELEASE_BUILD = $(BUILD)/release_1_3
+  SIGNOFF_CONFIG = signoff/cpe_slice_grade2.toml
+  SIGNOFF_NAME = cpe_slice_grade2
+  REVISION = 1
+  RELEASE_SDC = $(ROOT)/constraints/cpe_slice_grade2.sdc
 else
-  $(error RELEASE must be 1.0, 1.1 or 1.2)
+  $(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
+RELEASE_SDC ?= $(ROOT)/constraints/cpe_slice.sdc
 LAYOUT_DEF = $(LAYOUT_RESULTS)/6_final.def
 LAYOUT_GDS = $(LAYOUT_RESULTS)/6_final.gds
 
@@ -217,7 +225,11 @@ ECO_DIR := $(BUILD)/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
 ECO_COPIED := rtl model tb tests tools constraints
-ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(sort $(shell find $(addprefix $(ROOT)/,$(ECO_COPIED)) -type f))
+# Of the copied tools and constraints, only the simulation scripts and the released SDC are revision-1 sources,
+# so later make includes, hooks and the speed grade's constraints leave the copy and all built on it as it was.
+ECO_SOURCE_FILES = $(sort $(shell find $(addprefix $(ROOT)/,$(ECO_COPIED)) -type f))
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(filter-out $(ROOT)/tools/% $(ROOT)/constraints/%,$(ECO_SOURCE_FILES)) \
+	$(ROOT)/tools/simulate.sh $(ROOT)/tools/simulate_netlist.sh $(ROOT)/constraints/cpe_slice.sdc
 ECO_SOURCE_STAMP := $(ECO_DIR)/source.sha256
 
 .PHONY: eco-source
@@ -349,6 +361,49 @@ $(REC1_PICTURE): $(REC1_GDS)
 		$(ROOT)/flow/picture.tcl < /dev/null
 	convert $(@:.png=_large.png) -filter Box -resize 600x450 -strip -colors 64 $@
 
+# SPEED GRADE 2 (RELEASE 1.3)
+# Revision 1 built anew for the grade's clock of 842 ps: its own synthesis from the revision-1 sources and the
+# grade's constraints, and a layout on release 1.0's floorplan whose settings and hooks stand in flow/grade2/. No
+# file that the flows of releases 1.0 to 1.2 read changes, so their layouts rebuild as they were.
+
+GRADE2_DIR := $(BUILD)/grade2
+GRADE2_SDC := $(ROOT)/constraints/cpe_slice_grade2.sdc
+GRADE2_SYNTH := $(GRADE2_DIR)/synth/cpe_slice.v
+GRADE2_SYNTH_SCRIPT := $(ROOT)/tools/grade2_synth.tcl
+GRADE2_SYNTH_STAMP := $(GRADE2_DIR)/synth_inputs.sha256
+GRADE2_WORK := $(GRADE2_DIR)/flow
+GRADE2_RESULTS := $(GRADE2_WORK)/results/asap7/cpe_slice/base
+GRADE2_GDS := $(GRADE2_RESULTS)/6_final.gds
+GRADE2_INPUTS = $(REC1_INPUTS) $(sort $(wildcard $(ROOT)/flow/grade2/*)) $(ROOT)/tools/grade2.mk $(GRADE2_SDC)
+GRADE2_STAMP := $(GRADE2_DIR)/inputs.sha256
+
+.PHONY: grade2-synth grade2-layout grade2-picture grade2-sdc-difference
+
+$(GRADE2_SYNTH_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(GRADE2_SYNTH_SCRIPT) $(GRADE2_SDC) $(ROOT)/tools/grade2.mk))
+
+$(GRADE2_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(GRADE2_INPUTS)))
+
+include $(ROOT)/tools/grade2.mk
+
+grade2-synth: $(GRADE2_SYNTH)
+
+grade2-layout: $(GRADE2_GDS)
+
+grade2-sdc-difference: $(GRADE2_DIR)/sdc_written/difference_func.txt $(GRADE2_DIR)/sdc_written/difference_shift.txt
+
+# The routed layout of release 1.3, drawn as the routed picture of release 1.0.
+GRADE2_PICTURE := $(GRADE2_DIR)/cpe_slice_grade2_routed.png
+
+grade2-picture: $(GRADE2_PICTURE)
+
+$(GRADE2_PICTURE): $(GRADE2_GDS)
+	DEF_FILE=$(GRADE2_RESULTS)/6_final.def IMAGE_FILE=$(@:.png=_large.png) IMAGE_WIDTH=2400 PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_MASTER=fakeregfile_32x46 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui \
+		$(ROOT)/flow/picture.tcl < /dev/null
+	convert $(@:.png=_large.png) -filter Box -resize 600x450 -strip -colors 64 $@
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the target on its own failure.
 
@@ -381,17 +436,36 @@ ci-revision1: eco-source
 
 # CENSUS
 # Hold buffers, repair cells and the clock tree of a routed layout, from its sign-off parasitics. The rules stand in
-# tools/census.mk, whose defaults are release 1.1's. With RELEASE=1.2 they take release 1.2's layout, and
-# census-check holds its summary to the targets of release 1.2.
+# tools/census.mk, whose defaults are release 1.1's. With RELEASE=1.2 or 1.3 they take that release's layout, and
+# census-check holds its summary to its targets. Release 1.3 clocks the SRAM write registers early on purpose, so
+# its skew target holds for the registers outside that group, and its port paths are timed at release 1.2's mean
+# insertion delays.
 
 ifeq ($(RELEASE),1.2)
   CENSUS_ODB = $(LAYOUT_RESULTS)/6_final.odb
   CENSUS_PARASITICS = $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
   CENSUS_DIR = $(BUILD)/census/release_1_2
   CENSUS_RENAMES =
+else ifeq ($(RELEASE),1.3)
+  CENSUS_ODB = $(LAYOUT_RESULTS)/6_final.odb
+  CENSUS_PARASITICS = $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
+  CENSUS_DIR = $(BUILD)/census/release_1_3
+  CENSUS_RENAMES =
+  CENSUS_GROUPS = write=u_delay_line.g_sram*.write_word*
+  CENSUS_LIMITS = --max hold_buffers=1000 --max insertion_mean_ss_ps=260 --max skew_outside_groups_ss_ps=50 \
+	--max clock_pin_slew_worst_tt_ps=60 --min sram_read_hold_ss_ps=40.8
+  PORT_ARRIVAL_SS = 233.4
+  PORT_ARRIVAL_FF = 143.0
 endif
 
 include $(ROOT)/tools/census.mk
+
+# SPEED CENSUS
+# Release 1.2's routed layout timed at speed grade 2's clock with its sign-off parasitics: failing endpoints by
+# class, the worst path of each, hold by class and the static drop at the grade's power. The rules stand in
+# tools/speed_census.mk.
+
+include $(ROOT)/tools/speed_census.mk
 
 # RUN FIGURES
 # Clock figures and the worst paths by class of the routed layout, for its run record. They read the parasitics and
@@ -424,8 +498,9 @@ SIGNOFF_DEF = $(ROOT)/$(call signoff_file,def)
 SIGNOFF_GDS = $(ROOT)/$(call signoff_file,gds)
 SIGNOFF_NETLIST = $(basename $(SIGNOFF_DEF)).v
 OWN_CHECKS := own-gds-layers own-vt own-layout own-scan-flush own-abstract own-abstract-fault own-views own-views-fault \
-	$(if $(filter 1.1 1.2,$(RELEASE)),own-abstract-release own-abstract-release-fault) \
-	$(if $(filter 1.2,$(RELEASE)),census-check census-check-fault)
+	$(if $(filter 1.1 1.2 1.3,$(RELEASE)),own-abstract-release own-abstract-release-fault) \
+	$(if $(filter 1.2 1.3,$(RELEASE)),census-check census-check-fault) \
+	$(if $(filter 1.3,$(RELEASE)),own-grade own-grade-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -443,8 +518,10 @@ own-gds-layers:
 own-vt:
 	python3 $(ROOT)/scripts/check_vt.py $(SIGNOFF_DEF)
 
+# Release 1.3 has a synthesis of its own, so its starting utilization is checked on its floorplan too.
 own-layout:
-	python3 $(ROOT)/flow/check_floorplan.py --config $(ROOT)/flow/config.mk --platform $(PLATFORM_DIR) $(SIGNOFF_DEF)
+	python3 $(ROOT)/flow/check_floorplan.py --config $(ROOT)/flow/config.mk --platform $(PLATFORM_DIR) \
+		$(if $(filter 1.3,$(RELEASE)),--floorplan $(LAYOUT_RESULTS)/2_floorplan.def) $(SIGNOFF_DEF)
 
 own-scan-flush:
 	bash $(ROOT)/tests/scan_flush.sh $(SIGNOFF_NETLIST) $(BUILD)/scan_flush/final
@@ -470,12 +547,39 @@ own-abstract-release: $(ABSTRACT_LEF)
 own-abstract-release-fault: check-abstract-fault
 	! $(call same_abstract,$(ABSTRACT_FAULT)) && echo "abstract: the LEF with a moved pin differs from release 1.0's"
 
+# SPEED GRADE FIGURES
+# SLVT count, share and leakage at TT from sign-off's power report, and the static drop of each rail from its drop
+# reports, against the grade's targets. The fault case reads a copy of those reports with the VSS drop over its
+# target and one with a drop line that it cannot read, and passes only when the check fails on both.
+
+GRADE_FIGURES = python3 $(ROOT)/scripts/grade_figures.py
+GRADE_LIMITS := --max-slvt-pct 28 --max-drop VDD=2.64 --max-drop VSS=1.50
+GRADE_FAULT_DIR = $(RELEASE_BUILD)/grade_fault
+
+.PHONY: own-grade own-grade-fault
+
+own-grade:
+	$(GRADE_FIGURES) $(SIGNOFF_RUN) $(GRADE_LIMITS)
+
+own-grade-fault:
+	rm -rf $(GRADE_FAULT_DIR)
+	for fault in over_limit not_read; do mkdir -p $(GRADE_FAULT_DIR)/$$fault/power $(GRADE_FAULT_DIR)/$$fault/ir; \
+		cp $(SIGNOFF_RUN)/power/instances.tsv $(GRADE_FAULT_DIR)/$$fault/power/; \
+		cp $(SIGNOFF_RUN)/ir/VDD.log $(SIGNOFF_RUN)/ir/VSS.log $(GRADE_FAULT_DIR)/$$fault/ir/; done
+	sed -i 's/^Percentage drop .*/Percentage drop  : 1.51 %/' $(GRADE_FAULT_DIR)/over_limit/ir/VSS.log
+	sed -i 's/^Percentage drop .*/Percentage drop  : n\/a/' $(GRADE_FAULT_DIR)/not_read/ir/VSS.log
+	! $(GRADE_FIGURES) $(GRADE_FAULT_DIR)/over_limit $(GRADE_LIMITS) | tee $(GRADE_FAULT_DIR)/over_limit.log
+	grep -q '^MISS  VSS drop: 1.51%' $(GRADE_FAULT_DIR)/over_limit.log
+	! $(GRADE_FIGURES) $(GRADE_FAULT_DIR)/not_read $(GRADE_LIMITS) | tee $(GRADE_FAULT_DIR)/not_read.log
+	grep -q '^FAIL .*line not understood' $(GRADE_FAULT_DIR)/not_read.log
+
 # SIGN-OFF
 # Rebuilds release 1.0 from the checkout, then the ECO of release 1.1 on release 1.0's layout, then release 1.2's
-# layout of revision 1. For each, the sign-off command runs on its own configuration, which also proves the committed
-# views equal to the rebuilt ones, then the own checks and the run figures (with release 1.2's port paths at release
-# 1.1's clock arrivals). All of them always run, and the target fails if any fails. Misses that
-# stand in signoff/pending leave the verdict open, not failed.
+# layout of revision 1 and release 1.3's layout of speed grade 2. For each, the sign-off command runs on its own
+# configuration, which also proves the committed views equal to the rebuilt ones, then the own checks and the run
+# figures (with the port paths of releases 1.2 and 1.3 at the clock arrivals of the release before). All of them
+# always run, and the target fails if any fails. Misses that stand in signoff/pending leave the verdict open, not
+# failed.
 
 .PHONY: signoff release-signoff release-picture
 
@@ -487,6 +591,7 @@ signoff:
 	$(MAKE) --no-print-directory RELEASE=1.0 release-signoff || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.1 release-signoff || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.2 release-signoff || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.3 release-signoff || status=1; \
 	exit $$status
 
 release-signoff: views release-picture
@@ -494,13 +599,15 @@ release-signoff: views release-picture
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory clock-figures path-classes command-path || status=1; \
-	$(if $(filter 1.2,$(RELEASE)),$(MAKE) --no-print-directory port-arrivals || status=1;) \
+	$(if $(filter 1.2 1.3,$(RELEASE)),$(MAKE) --no-print-directory port-arrivals || status=1;) \
 	exit $$status
 
 ifeq ($(RELEASE),1.0)
 release-picture: route-picture
 else ifeq ($(RELEASE),1.1)
 release-picture: eco-picture eco-layout
-else
+else ifeq ($(RELEASE),1.2)
 release-picture: rec1-picture
+else
+release-picture: grade2-picture
 endif

@@ -245,3 +245,52 @@ was changed. Each finding below was checked against the plan, and the plan was f
        the window is named as sign-off's, and the scan order counts ``scan_out`` hold.
      - The rebuilt checks of releases 1.0 and 1.1, the abstract check on release 1.2, the goals of
        ``signoff/cpe_slice_rec1.toml`` and the scan order report.
+
+Review of speed grade 2
+-----------------------
+
+The plan of release 1.3 (revision 1 closed at 1.1875 GHz, 842 ps, with the function, pins, outline and abstract of
+release 1.2) was reviewed by reading, against release 1.2's figures, before any layout of the grade was made. Each
+finding below was checked against the plan, and the plan was fixed. No target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GR-1
+     - serious
+     - Current rises with the clock by 941/842, and each SRAM's analysis power by 3.4/3.0, so release 1.2's VDD drop of
+       2.64% (worst at the SRAMs) becomes about 2.96%, which leaves the chip's grid almost nothing of the 3%.
+     - The grade keeps release 1.2's drop (VDD 2.64%, VSS 1.50%) at its own power, with the grid strengthened on M6
+       and below where the drop peaks, and the tracks that this takes from the buses counted.
+     - The drop map of the census of release 1.2 at 842 ps, the grid candidates in the record of runs g2-1 to g2-9,
+       the ``ir_drop_pct`` goal of ``signoff/cpe_slice_grade2.toml`` and ``make own-grade RELEASE=1.3`` for VSS.
+   * - GR-2
+     - serious
+     - Port budgets as shares of the period (337 and 380 ps) relax the specification's 376 and 424 ps, which the data
+       ports do not need. Only ``rst_n`` to ``in_ready`` fails at 842 ps: 842 - 376 - 376 - 28 = 62 ps against
+       about 80 ps.
+     - The inputs keep 376 ps and the demapper outputs 424 ps. Only the ``in_ready`` output delay moves to 40% of the
+       period, 337 ps, which leaves the port-to-port path 101 ps. The released constraints stay byte for byte.
+     - Sign-off's sdc and slack checks of ``cpe_slice_grade2`` and the difference of the two constraint sets as the
+       timer writes them (``make grade2-sdc-difference``, in the record of release 1.3).
+   * - GR-3
+     - serious
+     - An insertion target of 260 ps at SS is about 159 ps at FF, 16 ps later than release 1.2, and a chip balanced
+       for release 1.2 would then see input hold at FF fall from +16.9 to +0.6 ps, under the +7.9 ps floor.
+     - The insertion delay stays a hand-off figure: it is published at SS, TT and FF with its change from release
+       1.2, and the port paths are timed with the chip's registers at release 1.2's mean arrivals at SS and FF.
+     - The integration notes, release 1.3, and ``make port-arrivals RELEASE=1.3``.
+   * - GR-4
+     - moderate
+     - The outline is fixed, so 53% ± 1 allows about 7,360 um2 of synthesized cells against 7,290 um2 for revision 1,
+       and a synthesis at 842 ps that grows by the 400 um2 of the area ceiling starts near 56%.
+     - The starting utilization of 53% ± 1 is a target of the grade. Speed comes first from threshold-voltage swaps,
+       placement and buffering, and only then from upsizing.
+     - The floorplan check on the grade's synthesized netlist (``make own-layout RELEASE=1.3``) and the synthesis
+       table in the record of runs g2-1 to g2-9.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import collections
 import gzip
 import json
@@ -411,7 +412,7 @@ def tree_section(corners, lines, summary):
     summary["gate_centroid_distance_median_um"] = statistics.median(values)
 
 
-def branch_section(corners, lines, summary):
+def branch_section(corners, groups, lines, summary):
     lines += ["", "INSERTION DELAY AND SKEW BY BRANCH", "",
               "Clock arrival midway between early and late (ps). Port registers are those behind an input port or",
               "ahead of an output port. The SRAM branch is the macros' clock pins.", ""]
@@ -428,6 +429,13 @@ def branch_section(corners, lines, summary):
             "output port registers": [float(entry[1]) for entry in registers if entry[4] in ("output", "both")],
             "SRAM clock pins": [float(entry[1]) for entry in figures["macro_pin"]],
         }
+        # Named useful-skew groups, and the registers outside all of them
+        if groups:
+            named = lambda entry: any(fnmatch.fnmatchcase(entry[0], pattern) for pattern in groups.values())
+            for group, pattern in groups.items():
+                branches[f"group {group}"] = [float(entry[1]) for entry in registers
+                                              if fnmatch.fnmatchcase(entry[0], pattern)]
+            branches["outside named groups"] = [float(entry[1]) for entry in registers if not named(entry)]
         for branch, values in branches.items():
             if not values:
                 raise CensusError(f"{name}: no clock pin in branch {branch}")
@@ -437,6 +445,12 @@ def branch_section(corners, lines, summary):
         summary[f"insertion_mean_{name.lower()}_ps"] = mean
         summary[f"skew_all_{name.lower()}_ps"] = skew
         summary[f"port_register_skew_{name.lower()}_ps"] = spread(branches["port registers"])[3]
+        if groups:
+            outside = spread(branches["outside named groups"])
+            summary[f"skew_outside_groups_{name.lower()}_ps"] = outside[3]
+            for group in groups:
+                offset = spread(branches[f"group {group}"])[2] - outside[2]
+                summary[f"group_{group}_offset_{name.lower()}_ps"] = offset
     lines += columns(header, rows)
 
 
@@ -525,6 +539,13 @@ def report(arguments):
     limits = liberty_limits([pathlib.Path(path) for path in arguments.liberty])
     signoff_dir = pathlib.Path(arguments.signoff_dir)
 
+    groups = {}
+    for group in arguments.group:
+        name, _, pattern = group.partition("=")
+        if not name or not pattern:
+            raise CensusError(f"group not understood: {group!r}")
+        groups[name] = pattern
+
     summary = {}
     lines = [f"Census of {corners['FF']['layout'][0][0]}",
              f"with the parasitics in {pathlib.Path(corners['FF']['spef'][0][0]).parent}, functional mode.",
@@ -533,7 +554,7 @@ def report(arguments):
     rule_section(corners, chains, arguments.names, lines)
     repair_section(corners, limits, lines, summary)
     tree_section(corners, lines, summary)
-    branch_section(corners, lines, summary)
+    branch_section(corners, groups, lines, summary)
     slew_section(corners, lines, summary)
     sram_section(corners, signoff_dir, lines, summary)
 
@@ -611,6 +632,8 @@ def main():
     making.add_argument("--signoff-dir", required=True)
     making.add_argument("--report", required=True)
     making.add_argument("--summary", required=True)
+    making.add_argument("--group", action="append", default=[], metavar="NAME=PATTERN",
+                        help="registers clocked apart on purpose, whose skew is reported on its own")
     checking = commands.add_parser("check")
     checking.add_argument("summary")
     checking.add_argument("--max", type=limit, action="append", default=[])
