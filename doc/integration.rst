@@ -345,3 +345,107 @@ Other figures that differ in release 1.2 (run release-1.2):
 The scan chains hold the same 7,546 flops in 16 chains of 471 or 472, in a new order, so a test program written for
 release 1.1's chains must take release 1.2's order from its netlist. Static IR drop (VDD 2.64%, VSS 1.50% fed along
 the straps) is the same as in release 1.1.
+
+Release 1.3
+-----------
+
+Release 1.3 is speed grade 2: revision 1, the function and registers of releases 1.1 and 1.2, closed with ``clk``
+at 1.1875 GHz (842 ps at SS) from a synthesis and a layout of its own. A chip closed at the faster clock takes it in
+place of release 1.2. The ports, their pins and positions, the pin order, the outline, the M7 power pins and the
+abstract are those of release 1.0, and an own check of every release 1.3 build proves release 1.0's committed
+abstract against the routed DEF and GDS. The timing models and the standalone SDC of each mode are committed in
+``views/release_1_3/``. The figures below come from run release-1.3.
+
+The grade's constraints (``constraints/cpe_slice_grade2.sdc``) differ from the released ones in the period and in
+one port budget. The tester ports' budgets stay 40% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget, from the mean clock arrival
+     - Release 1.2
+     - Release 1.3
+   * - ``clk`` period at SS
+     - 941 ps
+     - 842 ps
+   * - Equalizer inputs, input delay
+     - 376 ps
+     - 376 ps
+   * - ``in_ready``, output delay
+     - 376 ps
+     - 337 ps
+   * - Demapper outputs, output delay
+     - 424 ps
+     - 424 ps
+   * - ``rst_n`` to ``in_ready`` inside the block
+     - 161 ps
+     - 101 ps
+   * - Tester ports (``scan_*``), input and output delay
+     - 376.4 ps
+     - 336.8 ps
+
+The insertion delay is release 1.2's within half a picosecond (sign-off's mean arrival over the registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.2 (ps)
+     - Release 1.3 (ps)
+     - Change (ps)
+   * - SS
+     - 233.4
+     - 233.1
+     - -0.3
+   * - TT
+     - 175.3
+     - 174.8
+     - -0.5
+   * - FF
+     - 143.0
+     - 142.7
+     - -0.3
+
+A chip that clocks its equalizer and demapper registers at release 1.2's mean arrivals meets every port check of
+the grade (``make port-arrivals RELEASE=1.3``): at SS input setup +104.2 ps, output setup +110.9 ps and ``rst_n``
+to ``in_ready`` +20.1 ps, at FF input hold +35.7 ps, output hold +37.6 ps and ``rst_n`` to ``in_ready`` +27.5 ps.
+The block's port registers lie within 23.7 ps of the mean at SS (8.3 ps in release 1.2).
+
+The write registers of SRAMs 0 to 7 are clocked about 16 ps before the other registers at SS (11 ps at FF) on
+purpose, to spare hold cells on their one-cell paths from R2. They face no port. The other registers lie within
+25.3 ps of each other at SS.
+
+Power and static drop at the grade's clock (run release-1.3, workload at TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Power
+     - 116.6 mW
+     - 131.7 mW
+   * - SRAM power for the drop analysis
+     - 3.0 mW a macro
+     - 3.4 mW a macro
+   * - VDD drop, fed along the straps
+     - 2.64% (18.5 mV)
+     - 2.30% (16.1 mV)
+   * - VSS drop, fed along the straps
+     - 1.50% (10.5 mV)
+     - 1.35% (9.5 mV)
+   * - Left to the chip's grid of the 3%, VDD and VSS
+     - 0.36%, 1.50%
+     - 0.70%, 1.65%
+
+The block's M6 straps stand at a 3.6 um pitch (5.4 um in release 1.2), which holds the drop under release 1.2's at
+the higher power. M7 and the straps' places are unchanged. The straps must still be fed along their length.
+
+A chip that moves from release 1.2 to release 1.3 must:
+
+* close its clock at 842 ps and time the block with release 1.3's models and SDCs,
+* give ``in_ready`` 337 ps of output delay (40% of the period) where it gave 376 ps,
+* keep its equalizer and demapper registers at the block's mean arrival, which has not moved,
+* allow for 131.7 mW (15 mW more) on the block's straps, and
+* take release 1.3's scan order from its netlist: the chains hold the same 7,546 flops in 16 chains of 471 or 472.

@@ -397,3 +397,102 @@ paths rest on the macro's typical view.
      - 0 (DRC and router)
      - 7,698 (cells, sign-off's count)
      - release_1_2
+   * - census-1.2-grade2
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - release 1.2's routed layout timed at 842 ps with the grade's SDC and sign-off parasitics; drop at the grade's power (partial sign-off run, power and ir)
+     - -70.2
+     - -22,331
+     - +12.5
+     - 0
+     - not read
+     - not read
+     - census_1_2_grade2
+   * - g2-1
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - release 1.3 layout from the grade's synthesis (high effort, area first): stopped in the scan order step after the tree
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - grade2
+   * - g2-2
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - release 1.3 layout, global route and detailed route: clock inverters barred, SLVT in a second setup repair; sign-off slack and electrical
+     - +23.2
+     - 0
+     - +11.1
+     - 0
+     - 0 (router)
+     - not read
+     - grade2
+   * - g2-3
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - g2-2 with M6 straps at 3.6 um; whole sign-off run
+     - +20.5
+     - 0
+     - +10.6
+     - 0
+     - 3 (router)
+     - 7,557
+     - grade2
+   * - g2-4
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - g2-3 with the SRAM write registers clocked one buffer early and an SLVT repair margin of -1 ps
+     - -19.6 (estimate, in_ready)
+     - -19.6 (estimate)
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - grade2
+   * - g2-5
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - g2-4 with the -max port delays eased for the repairs after the tree
+     - +11.7 (estimate)
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - grade2
+   * - g2-6, g2-7
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - g2-5 with SLVT twins by script below +5 ps and HB4 hold repair; whole sign-off run on g2-7
+     - +19.0
+     - 0
+     - +11.8
+     - 0
+     - 0 (DRC and router)
+     - 7,784
+     - grade2
+   * - g2-8, g2-9
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - g2-7 with SRAM 8's write registers left on their leaf; whole sign-off run on g2-9
+     - +18.4
+     - 0
+     - +11.7
+     - 0
+     - 0 (DRC and router)
+     - 7,820
+     - grade2
+   * - release-1.3
+     - ``3762bbb`` with ``eco/rtl.patch``
+     - 36
+     - SIGNOFF PASS of the four configurations by make signoff on a clean clone at ``dda0b83`` with the views; release 1.3's release bars
+     - +18.4
+     - 0
+     - +11.7
+     - 0
+     - 0 (DRC and router)
+     - 7,820 (cells, sign-off's count)
+     - release_1_3

@@ -31,6 +31,22 @@ cpe_slice_eco1,setup_slack_ns,0.020166
 cpe_slice_eco1,synth_cells,48497
 cpe_slice_eco1,timed_endpoints,32408
 cpe_slice_eco1,wire_length_um,311838
+cpe_slice_grade2,beats_per_cycle,1
+cpe_slice_grade2,bench_lanes,36
+cpe_slice_grade2,bench_latency_cycles,22
+cpe_slice_grade2,bench_symbols_per_cycle,36
+cpe_slice_grade2,cell_area_um2,7819.56
+cpe_slice_grade2,core_area_um2,20656.9
+cpe_slice_grade2,die_area_um2,21289.1
+cpe_slice_grade2,excepted_endpoints,0
+cpe_slice_grade2,exceptions,2
+cpe_slice_grade2,hold_slack_ns,0.011743
+cpe_slice_grade2,period_ns,0.842
+cpe_slice_grade2,power_mw,131.708
+cpe_slice_grade2,setup_slack_ns,0.018439
+cpe_slice_grade2,synth_cells,48177
+cpe_slice_grade2,timed_endpoints,32408
+cpe_slice_grade2,wire_length_um,300276
 cpe_slice_rec1,beats_per_cycle,1
 cpe_slice_rec1,bench_lanes,36
 cpe_slice_rec1,bench_latency_cycles,22

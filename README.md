@@ -1,12 +1,13 @@
 # cpe_slice
 
 `cpe_slice` is the pilot-aided carrier phase recovery slice of a 100G coherent-lite DSP (DP-QPSK near 31 GBd, two
-slices per chip, one per polarization). Every 941 ps cycle it takes a beat of 36 equalized symbols, estimates the
-carrier phase from two known pilots per beat with an 8-tap Wiener smoother whose taps follow the measured phase-noise
-variance, and derotates every symbol. It is built for ASAP7 with M8 and M9 removed, in a 168.480 x 126.360 um
-rectangle whose north-east quarter is left to the chip's frequency-offset estimator.
+slices per chip, one per polarization). Every 941 ps cycle (842 ps in speed grade 2) it takes a beat of 36 equalized
+symbols, estimates the carrier phase from two known pilots per beat with an 8-tap Wiener smoother whose taps follow
+the measured phase-noise variance, and derotates every symbol. It is built for ASAP7 with M8 and M9 removed, in a
+168.480 x 126.360 um rectangle whose north-east quarter is left to the chip's frequency-offset estimator.
 
-Three releases stand in this repository. All three are signed off.
+Four releases stand in this repository. All four are signed off. Releases 1.0 to 1.2 run `clk` at 1.0625 GHz (941
+ps), and release 1.3 is speed grade 2 of revision 1 at 1.1875 GHz (842 ps).
 
 - **Release 1.0** (commit `2adad1a`, RTL frozen at `3762bbb`): run release-1.0 gave SIGNOFF PASS (`make signoff` on
   a clean clone, with `--record`) and passed the release bars (`signoff run signoff/cpe_slice.toml --release`,
@@ -28,36 +29,47 @@ Three releases stand in this repository. All three are signed off.
   --release` on the same build) gave SIGNOFF PASS with 31 checks passed and nothing pending. Commits after
   `d0d165f` change only documents, run records, two comments in `flow/rec1/` and the recorded rows of
   `runs/signoff.csv`.
+- **Release 1.3** (commit `dda0b83`) is speed grade 2: revision 1 closed at 842 ps, with the function, ports, pins,
+  outline and abstract of release 1.2, from its own synthesis (high effort, area first, 53.59% starting utilization)
+  and layout on release 1.0's floorplan. Its M6 straps stand at 3.6 um to keep release 1.2's static drop at the
+  grade's power, 319 cells (0.60%) are SLVT, and it has 956 hold buffers. Run release-1.3 (`make signoff` on a
+  clean clone at `dda0b83`, with `--record`, 132 minutes) rebuilt and signed off all four releases: SIGNOFF PASS for
+  the four configurations, and the own checks of all four passed, release 1.3's grade figures and census targets
+  among them. The release bars of release 1.3 (`signoff run
+  signoff/cpe_slice_grade2.toml --release`) run on the same build after the recorded run. Commits after `dda0b83` change only documents, run records and the recorded rows of
+  `runs/signoff.csv`.
 
-![Routed layout of release 1.2](runs/release_1_2_layout.png)
+![Routed layout of release 1.3](runs/release_1_3_layout.png)
 
 ## Targets
 
 SRAM timing and power rest on the macro's typical view and are estimates. The figures of release 1.0 come from run
-release-1.0 at `2adad1a` (and were the same in runs release-1.1 and release-1.2), those of release 1.1 from run
-release-1.1 at `529ae6b` (the same in run release-1.2), and those of release 1.2 from run release-1.2 at `d0d165f`.
-The main figures of all three are in `runs/signoff.csv`.
+release-1.0 at `2adad1a` (and were the same in runs release-1.1 to release-1.3), those of release 1.1 from run
+release-1.1 at `529ae6b` (the same in runs release-1.2 and release-1.3), those of release 1.2 from run release-1.2 at
+`d0d165f` (the same in run release-1.3), and those of release 1.3 from run release-1.3 at `dda0b83`. The main
+figures of all four are in `runs/signoff.csv`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Run |
-| --- | --- | --- | --- | --- | --- |
-| Latency, input port to output port | at most 24 cycles | 22 | 22 | 22 | bench workload |
-| Throughput | at least 30 symbols and one beat per cycle | 36 symbols, 1 beat | 36 symbols, 1 beat | 36 symbols, 1 beat | bench workload |
-| Lanes | 30 to 36, nearest 50,000 instances | 36 (48,036 at synthesis) | 36 (48,497 at synthesis) | 36 (48,497 at synthesis) | sign-off |
-| Outline | 21,284 to 21,294 um2 (168.480 x 126.360 um) | 21,289 um2 | 21,289 um2 | 21,289 um2 | sign-off |
-| Setup at SS, both modes, extracted | 0 ps (1.2: +20.2 ps) | +27.9 ps | +20.2 ps | +29.2 ps | sign-off |
-| Hold at FF, both modes, extracted | 0 ps (1.2: +7.9 ps) | +9.6 ps | +7.9 ps | +12.5 ps | sign-off |
-| Port registers from the mean clock arrival | at most 47 ps (5% of the period) | 27.8 ps | 31.6 ps | 8.3 ps | sign-off |
-| Static IR drop per rail (TT, 3 mW per SRAM) | 3% | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | sign-off |
-| SLVT share of instances | at most 28% | 0% | 0% | 0% | own check |
-| Starting utilization over the L-shaped core | 53% | 53.21% | 53.21% (the floorplan of 1.0) | 53.21% (the floorplan of 1.0) | own check |
-| Scan chains | at most 1,000 flops | 16 of 468 to 469 | 16 of 471 to 472 | 16 of 471 to 472, ordered along the tree | own check |
-| No shape on M8, M9, V7, V8, V9 in the GDS | none | none | none | none | own check |
-| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
-| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
-| Abstract against the routed DEF and GDS | exact | equal, 35 checks | release 1.0's abstract, equal, 35 checks | release 1.0's abstract, equal, 35 checks | own check |
-| Timing models against the routed block | 1 ps plus the port wire's slew growth | within it, 5 models | within it, 5 models | within it, 5 models | own check |
-| Committed views against the rebuilt ones | equal | equal | equal (models and frozen table) | equal (models) | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Period of `clk` at SS | 941 ps (1.3: 842 ps) | 941 ps | 941 ps | 941 ps | 842 ps | sign-off |
+| Latency, input port to output port | at most 24 cycles | 22 | 22 | 22 | 22 | bench workload |
+| Throughput | at least 30 symbols and one beat per cycle | 36 symbols, 1 beat | 36 symbols, 1 beat | 36 symbols, 1 beat | 36 symbols, 1 beat | bench workload |
+| Lanes | 30 to 36, nearest 50,000 instances | 36 (48,036 at synthesis) | 36 (48,497 at synthesis) | 36 (48,497 at synthesis) | 36 (48,177 at synthesis) | sign-off |
+| Outline | 21,284 to 21,294 um2 (168.480 x 126.360 um) | 21,289 um2 | 21,289 um2 | 21,289 um2 | 21,289 um2 | sign-off |
+| Setup at SS, both modes, extracted | 0 ps (1.2: +20.2 ps) | +27.9 ps | +20.2 ps | +29.2 ps | +18.4 ps | sign-off |
+| Hold at FF, both modes, extracted | 0 ps (1.2, 1.3: +7.9 ps) | +9.6 ps | +7.9 ps | +12.5 ps | +11.7 ps | sign-off |
+| Port registers from the mean clock arrival | at most 5% of the period (47 ps, 1.3: 42 ps) | 27.8 ps | 31.6 ps | 8.3 ps | 23.7 ps | sign-off |
+| Static IR drop per rail (TT) | 3% (1.3: VDD 2.64%, VSS 1.50%) | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | VDD 2.30%, VSS 1.35% (3.4 mW per SRAM) | sign-off, own check |
+| SLVT share of instances | at most 28% | 0% | 0% | 0% | 0.60% (319 cells, 4.2 uW at TT) | own check |
+| Starting utilization over the L-shaped core | 53% ± 1 | 53.21% | 53.21% (the floorplan of 1.0) | 53.21% (the floorplan of 1.0) | 53.59% | own check |
+| Scan chains | at most 1,000 flops | 16 of 468 to 469 | 16 of 471 to 472 | 16 of 471 to 472, ordered along the tree | 16 of 471 to 472, ordered along the tree | own check |
+| No shape on M8, M9, V7, V8, V9 in the GDS | none | none | none | none | none | own check |
+| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
+| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| Abstract against the routed DEF and GDS | exact | equal, 35 checks | release 1.0's abstract, equal, 35 checks | release 1.0's abstract, equal, 35 checks | release 1.0's abstract, equal, 35 checks | own check |
+| Timing models against the routed block | 1 ps plus the port wire's slew growth | within it, 5 models | within it, 5 models | within it, 5 models | within it, 5 models | own check |
+| Committed views against the rebuilt ones | equal | equal | equal (models and frozen table) | equal (models) | equal (models and SDCs) | sign-off |
 
 The ECO's own goals, set from the patch before the run (`signoff/cpe_slice_eco1.toml`), and its frozen check:
 
@@ -85,6 +97,25 @@ RELEASE=1.2`:
 | Skew over all registers at SS | at most 50 ps | 77.6 ps | 18.3 ps | own check |
 | Slew at any clock pin of the tree at TT | at most 60 ps | 142.9 ps | 55.0 ps | own check |
 | SRAM read hold at SS (estimate) | at least release 1.1's | +40.8 ps | +78.7 ps | own check |
+
+Release 1.3's own targets, from the plan of speed grade 2, with release 1.2's figures. The first six are goals of
+`signoff/cpe_slice_grade2.toml`, set before the run, the rest own checks of `make own-checks RELEASE=1.3`:
+
+| Release 1.3 figure | Target | Release 1.2 | Release 1.3 | Run |
+| --- | --- | --- | --- | --- |
+| Period of `clk` at SS (`period_ns`), setup met in both modes | at most 0.842 ns | 0.941 ns | 0.842 ns, +18.4 ps | sign-off |
+| Power on the workload at TT (`power_mw`) | at most 134 mW | 116.62 mW | 131.71 mW | sign-off |
+| Standard cell area (`cell_area_um2`) | at most 8,100 um2 | 7,697.9 um2 | 7,819.6 um2 | sign-off |
+| Wire length (`wire_length_um`) | at most 311,838 um | 292,288 um | 300,276 um | sign-off |
+| Hold at FF, both modes (`hold_slack_ns`) | at least +7.9 ps | +12.5 ps | +11.7 ps | sign-off |
+| Static drop, worst rail (`ir_drop_pct`) | at most 2.64% | 2.64% | 2.30% | sign-off |
+| VSS drop from sign-off's drop report | at most 1.50% | 1.50% | 1.35% | own check |
+| Starting utilization on the grade's netlist | 53% ± 1 | | 53.59% | own check |
+| Hold buffers | at most 1,000 | 933 | 956 | own check |
+| Mean insertion delay of `clk` at SS | at most 260 ps | 233.4 ps | 233.1 ps | own check |
+| Skew over the registers at SS, outside the named group | at most 50 ps | 18.3 ps | 25.3 ps (38.4 ps with it) | own check |
+| Slew at any clock pin of the tree at TT | at most 60 ps | 55.0 ps | 52.6 ps | own check |
+| SRAM read hold at SS (estimate) | at least +40.8 ps | +78.7 ps | +76.6 ps | own check |
 
 ## Status
 
@@ -129,7 +160,33 @@ Closed for release 1.2 (recovery 1, second layout of revision 1):
   clock arrivals (`make port-arrivals RELEASE=1.2`). `runs/release_1_2.rst` compares release 1.1 and 1.2 by census
   line and by class, and the integration notes give the new insertion delays.
 
+Closed for release 1.3 (speed grade 2, 842 ps):
+- The grade's constraints beside the released ones, which stay byte for byte, and their difference as the timer
+  writes them (`make grade2-sdc-difference`): the period, the `in_ready` output delay and the tester ports' 40%.
+- The census of release 1.2 at 842 ps (`make speed-census`, `runs/census_1_2_grade2.rst`): 762 failing endpoints by
+  class, the worst path of each, hold by class and the drop map at the grade's power, with a check that fails on a
+  bad input.
+- The grade's synthesis and layout (`make grade2-synth`, `make grade2-layout`, settings and hooks in
+  `flow/grade2/`, which the flows of releases 1.0 to 1.2 neither read nor hash): M6 straps at 3.6 um, SLVT twins on
+  the paths still under +5 ps after repair, HB4 hold repair, the SRAM 0 to 7 write registers one buffer early, and
+  repairs that read port paths as sign-off does. `runs/grade2.rst` records the nine layouts that led there.
+- `signoff/cpe_slice_grade2.toml` with its goals and the frozen ports, pins, pin order and outline of release 1.2;
+  the own figures of release 1.3 (`make own-checks RELEASE=1.3`); release 1.0's abstract proved against the new
+  layout; the timing models and SDCs in `views/release_1_3/`; the port paths at release 1.2's arrivals. The
+  integration notes give the grade's budgets, insertion delays, power and drop, and what a chip moving from release
+  1.2 must change. `runs/release_1_3.rst` compares release 1.2 and 1.3 by census line and by class.
+
 Open:
+- Release 1.3's repairs after the tree read every -max port delay eased by half the clock spread at the reference
+  pin (21.1 ps), because the layout tool derates that clock path where sign-off does not and read `rst_n` to
+  `in_ready` 43 ps worse (`flow/grade2/repair_constraints.sdc`). Sign-off times the grade's SDC as written.
+- Release 1.3's write registers of SRAMs 0 to 7 are clocked about 16 ps early at SS, which takes SRAM input hold at
+  FF from +22.0 to +14.8 ps (an estimate). The skew over all registers is 38.4 ps at SS with them.
+- Release 1.3 did not build the plan's buffer tree for the phase fan-out or a layer assignment for the critical
+  classes: the census found those paths deep in logic, not in wire, and the grade's synthesis closed them.
+- The grid candidates of release 1.3 were compared with the layout tool's own drop analysis, which reads higher than
+  sign-off's. Only the chosen M6 pitch was confirmed by sign-off, and the M6 straps now take 21% of the M6 tracks
+  (14% before).
 - The sign-off IR analysis adds the 3 mW of the limits to the power of the SRAM's own Liberty view, about 8.9 mW a
   macro in all, so the drop figures are pessimistic against the requirement's estimate.
 - Fed only where the M7 straps end at the block's edges, the block drops 25.1% on VDD and 22.1% on VSS (run
@@ -152,7 +209,7 @@ Open:
   worst, a leaf buffer's input). Sign-off judges only the register pins.
 - The SRAM cells in the GDS are empty, because the kit's register file has no layout.
 - The kit's technology LEF has no OVERLAP layer, so a reader drops the abstract's L-shaped outline with a warning.
-- Limits remark: `cells = 100000` in the locked limits (all three configurations) lets sign-off accept 150,000 cells
+- Limits remark: `cells = 100000` in the locked limits (all four configurations) lets sign-off accept 150,000 cells
   against about 50,000 in the requirements.
 
 ## Use
@@ -170,12 +227,14 @@ at `d0d165f`, beside the release run).
 
 `make route` builds release 1.0's routed layout and GDS, `make views` its hand-off views, `make own-checks` runs
 the project's own checks on them. `make eco-source` builds the patched revision-1 sources under `build/eco1/src`,
-`make eco-layout` the ECO on release 1.0's routed database, and `make rec1-layout` release 1.2's layout. `RELEASE=1.1`
-or `RELEASE=1.2` points `views`, `own-checks`, `clock-figures`, `path-classes` and `command-path` at that release's
-layout, and with `RELEASE=1.2` also `census` and `port-arrivals`. `make census` alone counts release 1.1. `make
-signoff` does all of that for the three releases and runs the three sign-off configurations (about 100 minutes).
-The release bars are a run of their own, after a recorded one: `signoff run signoff/NAME.toml --release` for
-`cpe_slice`, `cpe_slice_eco1` and `cpe_slice_rec1`.
+`make eco-layout` the ECO on release 1.0's routed database, `make rec1-layout` release 1.2's layout, and `make
+grade2-synth` and `make grade2-layout` release 1.3's synthesis and layout. `RELEASE=1.1`, `RELEASE=1.2` or
+`RELEASE=1.3` points `views`, `own-checks`, `clock-figures`, `path-classes` and `command-path` at that release's
+layout, and with `RELEASE=1.2` or `RELEASE=1.3` also `census` and `port-arrivals`. `make census` alone counts
+release 1.1, and `make speed-census` times release 1.2 at the grade's clock. `make signoff` does all of that for
+the four releases and runs the four sign-off configurations (about two hours). The release bars are a run of their
+own, after a recorded one: `signoff run signoff/NAME.toml --release` for `cpe_slice`, `cpe_slice_eco1`,
+`cpe_slice_rec1` and `cpe_slice_grade2`.
 
 The project needs the machine's `signoff` command, OpenROAD with its flow scripts and the ASAP7 platform in
 `$FLOW_HOME`, KLayout, Verilator, ImageMagick (for the layout picture) and Python 3. The synthesis, layout,
@@ -190,12 +249,12 @@ simulation and equivalence tools, their versions and the steps each one runs are
 | `tb/` | testbench, four-state reset bench, scan shift bench and the SRAM simulation model |
 | `model/` | reference model and the coefficient generator |
 | `tests/` | case generator, generated cases and the check scripts |
-| `constraints/` | SDC for both modes |
-| `flow/` | flow settings and hooks: outline, pins, SRAMs, power grid, scan, clock tree, routing, checks, the ECO's stages, and release 1.2's settings and hooks in `flow/rec1/` |
-| `scripts/` | platform derivation, the own layout checks, the view writers and checks, the run figures, the census and the port paths at release 1.1's arrivals |
-| `signoff/` | sign-off configurations of the three releases, the locked limits, the ECO's frozen table and the power analysis setups |
-| `eco/` | ECO 1: the patches of the RTL, the model and the tests, the registers whose cones the patch replaces, and the ECO's design description |
+| `constraints/` | SDC for both modes, and speed grade 2's beside it |
+| `flow/` | flow settings and hooks: outline, pins, SRAMs, power grid, scan, clock tree, routing, checks, the ECO's stages, release 1.2's settings and hooks in `flow/rec1/` and release 1.3's in `flow/grade2/` |
+| `scripts/` | platform derivation, the own layout checks, the view writers and checks, the run figures, the censuses, the port paths at the arrivals of the release before, and the grade's own figures |
+| `signoff/` | sign-off configurations of the four releases, the locked limits, the ECO's frozen table and the power analysis setups |
+| `eco/` | ECO 1: the patches of the RTL, the model and the tests, the registers whose cones the patch replaces, and the design descriptions of revision 1 at 941 ps and at the grade's 842 ps |
 | `doc/` | specification, interface note, design review, verification, integration notes |
-| `views/` | the committed LEF abstract and Liberty models, generated by `make views`, and the models of releases 1.1 and 1.2 in `views/release_1_1/` and `views/release_1_2/` |
+| `views/` | the committed LEF abstract and Liberty models, generated by `make views`, the models of releases 1.1 and 1.2 in `views/release_1_1/` and `views/release_1_2/`, and release 1.3's models and SDCs in `views/release_1_3/` |
 | `runs/` | run table, run records and pictures |
 | `tools/` | everything that names the tools |
