@@ -13,8 +13,9 @@ signed it off, each with its own checks and run figures. It took 132 min 30 s an
 four configurations (29, 30, 30 and 30 checks passed), and every own check and run figure of the four releases
 passed. The figures of releases 1.0 to 1.2 were those of their own release runs, and ``--record`` added release
 1.3's rows to ``runs/signoff.csv`` without changing theirs. The layout of the clean clone equals the checkout's byte
-for byte (DEF), and its sign-off figures equal those of run g2-9. The release bars of release 1.3
-(``signoff run signoff/cpe_slice_grade2.toml --release``) run on the same build after it.
+for byte (DEF), and its sign-off figures equal those of run g2-9. The release bars of release 1.3 ran on
+the same build afterwards (``signoff run signoff/cpe_slice_grade2.toml --release``): SIGNOFF PASS with 31 checks
+passed, the record among them, nothing pending and no row that starts with 'tool:'.
 
 Lines of the sign-off report of release 1.3::
 

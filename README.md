@@ -35,8 +35,8 @@ ps), and release 1.3 is speed grade 2 of revision 1 at 1.1875 GHz (842 ps).
   grade's power, 319 cells (0.60%) are SLVT, and it has 956 hold buffers. Run release-1.3 (`make signoff` on a
   clean clone at `dda0b83`, with `--record`, 132 minutes) rebuilt and signed off all four releases: SIGNOFF PASS for
   the four configurations, and the own checks of all four passed, release 1.3's grade figures and census targets
-  among them. The release bars of release 1.3 (`signoff run
-  signoff/cpe_slice_grade2.toml --release`) run on the same build after the recorded run. Commits after `dda0b83` change only documents, run records and the recorded rows of
+  among them. The release bars of release 1.3 (`signoff run signoff/cpe_slice_grade2.toml --release` on the same
+  build) gave SIGNOFF PASS with 31 checks passed and nothing pending. Commits after `dda0b83` change only documents, run records and the recorded rows of
   `runs/signoff.csv`.
 
 ![Routed layout of release 1.3](runs/release_1_3_layout.png)
@@ -222,8 +222,8 @@ It checks the model and the generated files, runs the sign-off command's lock, d
 checks, the 30 and 36 lane runs, the four-state reset check, and the flow through placement with its guards, the
 equivalence of the placed netlist and the early sign-off run in both modes. It then does the same for revision 1
 from the patched copy: the model's tests, the four-state check, the lane runs and the sign-off bench, coverage and
-mutant checks of the ECO's configuration. A clean run took 11 min 45 s (`.ci/run` on a clean clone with an empty HOME,
-at `d0d165f`, beside the release run).
+mutant checks of the ECO's configuration. A clean run took 10 min 45 s (`.ci/run` on a clean clone with an empty HOME,
+at `dda0b83`, beside the release run).
 
 `make route` builds release 1.0's routed layout and GDS, `make views` its hand-off views, `make own-checks` runs
 the project's own checks on them. `make eco-source` builds the patched revision-1 sources under `build/eco1/src`,
