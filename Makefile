@@ -41,8 +41,9 @@ synth: $(SYNTH_DIR)/cpe_slice.v
 
 # RELEASE
 # The hand-off views, the own checks and the run figures are made for release 1.0 by default, for the layout of
-# ECO 1 with RELEASE=1.1, for the second layout of revision 1 with RELEASE=1.2 and for speed grade 2 with
-# RELEASE=1.3, which alone reads the grade's constraints. Release 1.0's files keep their places in the build folder.
+# ECO 1 with RELEASE=1.1, for the second layout of revision 1 with RELEASE=1.2, for speed grade 2 with
+# RELEASE=1.3, which alone reads the grade's constraints, and for derivative L32 with RELEASE=1.4. Release 1.0's
+# files keep their places in the build folder.
 
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
@@ -70,8 +71,14 @@ else ifeq ($(RELEASE),1.3)
   SIGNOFF_NAME = cpe_slice_grade2
   REVISION = 1
   RELEASE_SDC = $(ROOT)/constraints/cpe_slice_grade2.sdc
+else ifeq ($(RELEASE),1.4)
+  LAYOUT_RESULTS = $(BUILD)/l32/flow/results/asap7/cpe_slice/base
+  RELEASE_BUILD = $(BUILD)/release_1_4
+  SIGNOFF_CONFIG = signoff/cpe_slice_l32.toml
+  SIGNOFF_NAME = cpe_slice_l32
+  REVISION = 1
 else
-  $(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
+  $(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 RELEASE_SDC ?= $(ROOT)/constraints/cpe_slice.sdc
 LAYOUT_DEF = $(LAYOUT_RESULTS)/6_final.def
@@ -200,7 +207,10 @@ CHECK_LIBERTY = python3 $(ROOT)/scripts/check_liberty.py
 .PHONY: views check-views check-views-fault
 .NOTINTERMEDIATE: $(VIEWS) $(foreach model,$(VIEWS_MODELS),$(VIEWS_CHECK_DIR)/$(model).points)
 
-views: $(LAYOUT_GDS) $(ABSTRACT_LEF) $(VIEWS)
+# Release 1.4 hands over the list of its spare cells with the views (rule under SPARE CELLS).
+SPARE_LIST = $(RELEASE_BUILD)/views/cpe_slice_spare_cells.csv
+
+views: $(LAYOUT_GDS) $(ABSTRACT_LEF) $(VIEWS) $(if $(filter 1.4,$(RELEASE)),$(SPARE_LIST))
 
 $(VIEWS_CHECK_DIR)/%.points: $(VIEWS_DIR)/cpe_slice_%.lib $(ROOT)/scripts/check_liberty.py
 	mkdir -p $(@D)
@@ -404,12 +414,139 @@ $(GRADE2_PICTURE): $(GRADE2_GDS)
 		$(ROOT)/flow/picture.tcl < /dev/null
 	convert $(@:.png=_large.png) -filter Box -resize 600x450 -strip -colors 64 $@
 
+# DERIVATIVE L32 SOURCES
+# Revision 1 at 32 lanes. The released files stay as they are. derivative/l32.patch is applied to a copy of the
+# revision-1 sources, where the test vectors are then generated at 32 lanes.
+
+L32_DIR := $(BUILD)/l32
+L32_SRC := $(L32_DIR)/src
+L32_PATCH := $(ROOT)/derivative/l32.patch
+
+# The scan flush reads the chain count from the flow's settings and traces chains with the floorplan check's LEF
+# reader. The revision-1 copy holds neither, so they are copied in as they stand.
+L32_ADDED := flow/config.mk flow/check_floorplan.py scripts/netlist.py
+L32_SOURCE_INPUTS = $(ECO_SOURCE_INPUTS) $(L32_PATCH) $(addprefix $(ROOT)/,$(L32_ADDED))
+L32_SOURCE_STAMP := $(L32_DIR)/source.sha256
+
+.PHONY: l32-source l32-short-run l32-patch-check l32-patch-check-fault
+
+l32-source: $(L32_SRC)/applied
+
+$(L32_SOURCE_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(L32_SOURCE_INPUTS)))
+
+# The scan flush looks for the derived platform's LEF under build/ in the folder that it runs from, so the copy
+# gets a link to it.
+$(L32_SRC)/applied: $(ECO_SRC)/applied $(L32_SOURCE_STAMP)
+	rm -rf $(L32_SRC)
+	mkdir -p $(L32_SRC)/flow $(L32_SRC)/scripts $(L32_SRC)/build/platform/asap7_m7
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(L32_SRC)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(L32_SRC) < $(L32_PATCH)
+	for file in $(L32_ADDED); do cp $(ROOT)/$$file $(L32_SRC)/$$file || exit 1; done
+	ln -s $(PLATFORM_DIR)/lef $(L32_SRC)/build/platform/asap7_m7/lef
+	python3 $(L32_SRC)/tests/gen_cases.py
+	touch $@
+
+# One run of the copy's bench at its default lane count. The packet run reads the ID register and carries data on
+# every lane.
+L32_SHORT := $(L32_DIR)/short_run
+L32_SHORT_TEST := packets
+L32_CELL_MODELS := $(foreach model,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,\
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(model).v)
+
+l32-short-run: $(L32_SRC)/applied
+	mkdir -p $(L32_SHORT)
+	{ echo +incdir+$(L32_SRC)/rtl; ls $(L32_SRC)/rtl/*.sv; echo $(L32_SRC)/tb/macros/fakeregfile_32x46.sv; \
+		printf '%s\n' $(L32_CELL_MODELS); echo $(L32_SRC)/tb/cpe_slice_tb.sv; } > $(L32_SHORT)/files.f
+	cd $(L32_SRC) && tools/simulate.sh $(L32_SHORT)/files.f cpe_slice_tb +test=$(L32_SHORT_TEST) \
+		> $(L32_SHORT)/$(L32_SHORT_TEST).log 2>&1; status=$$?; tail -n 3 $(L32_SHORT)/$(L32_SHORT_TEST).log; \
+		test $$status -eq 0 && grep -q '^test $(L32_SHORT_TEST): .*, 32 lanes$$' $(L32_SHORT)/$(L32_SHORT_TEST).log && \
+		test "$$(tail -n 1 $(L32_SHORT)/$(L32_SHORT_TEST).log)" = "BENCH PASS"
+
+# The patch may change the lane counts and the source state of the first restart case alone. The fault case sets
+# SCAN_CHAINS to 8 in a copy of the patch, and passes only when the check fails on that line.
+L32_PATCH_FAULT := $(L32_DIR)/patch_fault/l32_scan_chains.patch
+
+l32-patch-check:
+	python3 $(ROOT)/scripts/check_derivative_patch.py $(L32_PATCH)
+
+l32-patch-check-fault:
+	mkdir -p $(dir $(L32_PATCH_FAULT))
+	perl -0pe 's/^(-  parameter int LANES = 36,\n)(\+  parameter int LANES = 32,\n) (  parameter int SCAN_CHAINS = )16\n/$${1}-$${3}16\n$${2}+$${3}8\n/m' \
+		$(L32_PATCH) > $(L32_PATCH_FAULT)
+	! cmp -s $(L32_PATCH) $(L32_PATCH_FAULT)
+	python3 $(ROOT)/scripts/check_derivative_patch.py $(L32_PATCH_FAULT) > $(L32_PATCH_FAULT).log; status=$$?; \
+		cat $(L32_PATCH_FAULT).log; \
+		test $$status -eq 1 && grep -q '^MISS  rtl/cpe_slice.sv .*SCAN_CHAINS = 8' $(L32_PATCH_FAULT).log
+
+# DERIVATIVE L32 LAYOUT (RELEASE 1.4)
+# The 32-lane copy of revision 1 synthesized with the released script and settings, and laid out on an outline of
+# its own with release 1.2's recipe and spare cells. Its settings and hooks stand in flow/l32/. No file that the
+# flows of releases 1.0 to 1.3 read changes, so their layouts rebuild as they were.
+
+L32_SYNTH := $(L32_DIR)/synth/cpe_slice.v
+L32_SYNTH_STAMP := $(L32_DIR)/synth_inputs.sha256
+L32_WORK := $(L32_DIR)/flow
+L32_RESULTS := $(L32_WORK)/results/asap7/cpe_slice/base
+L32_GDS := $(L32_RESULTS)/6_final.gds
+L32_INPUTS = $(REC1_INPUTS) $(sort $(wildcard $(ROOT)/flow/l32/*)) $(ROOT)/tools/l32.mk
+L32_STAMP := $(L32_DIR)/inputs.sha256
+L32_TRIAL := $(L32_DIR)/spare_trial
+
+.PHONY: l32-synth l32-layout l32-picture
+
+$(L32_SYNTH_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(SYNTH_SCRIPT) $(ROOT)/constraints/cpe_slice.sdc $(ROOT)/tools/l32.mk))
+
+$(L32_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(L32_INPUTS)))
+
+include $(ROOT)/tools/l32.mk
+
+l32-synth: $(L32_SYNTH)
+
+l32-layout: $(L32_GDS)
+
+# Equivalence with spare registers that the layout adds: sign-off's equiv and rtl checks on the floorplan with two
+# spare groups, through a copy of the configuration that names that DEF. It decided that the groups are inserted in
+# the layout and not kept through synthesis.
+.PHONY: l32-spare-trial
+
+l32-spare-trial: $(L32_TRIAL)/2_spares.def
+	sed 's#^def = .*#def = "$(patsubst $(ROOT)/%,%,$(L32_TRIAL))/2_spares.def"#' $(ROOT)/signoff/cpe_slice_l32.toml \
+		> $(L32_TRIAL)/cpe_slice_l32.toml
+	cd $(ROOT) && signoff run $(patsubst $(ROOT)/%,%,$(L32_TRIAL))/cpe_slice_l32.toml --only equiv,rtl \
+		--out build/signoff/l32_spare_trial
+
+# The congestion map of release 1.4 after global routing, drawn as release 1.0's.
+L32_CONGESTION := $(L32_DIR)/cpe_slice_l32_congestion.png
+
+.PHONY: l32-congestion
+
+l32-congestion: $(L32_CONGESTION)
+
+$(L32_CONGESTION): $(L32_GDS)
+	DEF_FILE=$(L32_RESULTS)/5_1_grt.def IMAGE_FILE=$@ IMAGE_WIDTH=400 PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_MASTER=fakeregfile_32x46 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/congestion_picture.tcl
+
+# The routed layout of release 1.4 with its spare cells marked, drawn as the routed picture of release 1.0.
+L32_PICTURE := $(L32_DIR)/cpe_slice_l32_routed.png
+
+l32-picture: $(L32_PICTURE)
+
+$(L32_PICTURE): $(L32_GDS)
+	DEF_FILE=$(L32_RESULTS)/6_final.def IMAGE_FILE=$(@:.png=_large.png) IMAGE_WIDTH=2400 PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_MASTER=fakeregfile_32x46 MARK_CELLS="spare_*" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
+		-gui $(ROOT)/flow/picture.tcl < /dev/null
+	convert $(@:.png=_large.png) -filter Box -resize 600x450 -strip -colors 64 $@
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the target on its own failure.
 
-.PHONY: ci ci-model ci-function ci-lanes ci-four-state ci-flow ci-revision1
+.PHONY: ci ci-model ci-function ci-lanes ci-four-state ci-flow ci-revision1 ci-l32
 
-ci: ci-model ci-function ci-lanes ci-four-state ci-flow ci-revision1
+ci: ci-model ci-function ci-lanes ci-four-state ci-flow ci-revision1 ci-l32
 
 ci-model:
 	python3 model/test_model.py
@@ -434,12 +571,19 @@ ci-revision1: eco-source
 	bash $(ECO_SRC)/tests/run_lanes.sh
 	signoff run signoff/cpe_slice_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco1
 
+# The derivative at 32 lanes, from its own copy, and the check of its patch.
+ci-l32: l32-patch-check l32-patch-check-fault l32-short-run
+	python3 $(L32_SRC)/model/test_model.py
+	python3 $(L32_SRC)/tests/gen_cases.py --check
+	bash $(L32_SRC)/tests/four_state.sh
+	signoff run signoff/cpe_slice_l32.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_l32
+
 # CENSUS
 # Hold buffers, repair cells and the clock tree of a routed layout, from its sign-off parasitics. The rules stand in
-# tools/census.mk, whose defaults are release 1.1's. With RELEASE=1.2 or 1.3 they take that release's layout, and
-# census-check holds its summary to its targets. Release 1.3 clocks the SRAM write registers early on purpose, so
+# tools/census.mk, whose defaults are release 1.1's. With RELEASE=1.2, 1.3 or 1.4 they take that release's layout,
+# and census-check holds its summary to its targets. Release 1.3 clocks the SRAM write registers early on purpose, so
 # its skew target holds for the registers outside that group, and its port paths are timed at release 1.2's mean
-# insertion delays.
+# insertion delays. Release 1.4 is a new hand-off, so its port paths are timed at its own mean insertion delays.
 
 ifeq ($(RELEASE),1.2)
   CENSUS_ODB = $(LAYOUT_RESULTS)/6_final.odb
@@ -456,6 +600,15 @@ else ifeq ($(RELEASE),1.3)
 	--max clock_pin_slew_worst_tt_ps=60 --min sram_read_hold_ss_ps=40.8
   PORT_ARRIVAL_SS = 233.4
   PORT_ARRIVAL_FF = 143.0
+else ifeq ($(RELEASE),1.4)
+  CENSUS_ODB = $(LAYOUT_RESULTS)/6_final.odb
+  CENSUS_PARASITICS = $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
+  CENSUS_DIR = $(BUILD)/census/release_1_4
+  CENSUS_RENAMES =
+  CENSUS_LIMITS = --max hold_buffers=900 --max insertion_mean_ss_ps=260 --max skew_all_ss_ps=50 \
+	--max clock_pin_slew_worst_tt_ps=60 --min sram_read_hold_ss_ps=40.8
+  PORT_ARRIVAL_SS = 243.4
+  PORT_ARRIVAL_FF = 146.2
 endif
 
 include $(ROOT)/tools/census.mk
@@ -499,8 +652,9 @@ SIGNOFF_GDS = $(ROOT)/$(call signoff_file,gds)
 SIGNOFF_NETLIST = $(basename $(SIGNOFF_DEF)).v
 OWN_CHECKS := own-gds-layers own-vt own-layout own-scan-flush own-abstract own-abstract-fault own-views own-views-fault \
 	$(if $(filter 1.1 1.2 1.3,$(RELEASE)),own-abstract-release own-abstract-release-fault) \
-	$(if $(filter 1.2 1.3,$(RELEASE)),census-check census-check-fault) \
-	$(if $(filter 1.3,$(RELEASE)),own-grade own-grade-fault)
+	$(if $(filter 1.2 1.3 1.4,$(RELEASE)),census-check census-check-fault) \
+	$(if $(filter 1.3 1.4,$(RELEASE)),own-grade own-grade-fault) \
+	$(if $(filter 1.4,$(RELEASE)),own-spares own-spares-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -518,13 +672,25 @@ own-gds-layers:
 own-vt:
 	python3 $(ROOT)/scripts/check_vt.py $(SIGNOFF_DEF)
 
-# Release 1.3 has a synthesis of its own, so its starting utilization is checked on its floorplan too.
-own-layout:
-	python3 $(ROOT)/flow/check_floorplan.py --config $(ROOT)/flow/config.mk --platform $(PLATFORM_DIR) \
-		$(if $(filter 1.3,$(RELEASE)),--floorplan $(LAYOUT_RESULTS)/2_floorplan.def) $(SIGNOFF_DEF)
+# Releases 1.3 and 1.4 have a synthesis of their own, so their starting utilization is checked on their floorplan
+# too. Release 1.4's floorplan is read once its spare cells are in, since its outline counts them.
+ifeq ($(RELEASE),1.4)
+  LAYOUT_SETTINGS = $(ROOT)/flow/l32/config.mk
+  START_DEF = $(LAYOUT_RESULTS)/3_0_spares.def
+  SCAN_FLUSH = $(L32_SRC)/tests/scan_flush.sh
+else
+  LAYOUT_SETTINGS = $(ROOT)/flow/config.mk
+  START_DEF = $(if $(filter 1.3,$(RELEASE)),$(LAYOUT_RESULTS)/2_floorplan.def)
+  SCAN_FLUSH = $(ROOT)/tests/scan_flush.sh
+endif
 
-own-scan-flush:
-	bash $(ROOT)/tests/scan_flush.sh $(SIGNOFF_NETLIST) $(BUILD)/scan_flush/final
+own-layout:
+	python3 $(ROOT)/flow/check_floorplan.py --config $(LAYOUT_SETTINGS) --platform $(PLATFORM_DIR) \
+		$(if $(START_DEF),--floorplan $(START_DEF)) $(SIGNOFF_DEF)
+
+# Release 1.4's netlist is flushed by the scan bench of its 32-lane copy.
+own-scan-flush: $(if $(filter 1.4,$(RELEASE)),$(L32_SRC)/applied)
+	bash $(SCAN_FLUSH) $(SIGNOFF_NETLIST) $(BUILD)/scan_flush/final$(if $(filter 1.4,$(RELEASE)),_l32)
 
 # The hand-off views against the routed block, and each check once more on a view with a planted fault.
 own-abstract: check-abstract
@@ -573,6 +739,45 @@ own-grade-fault:
 	! $(GRADE_FIGURES) $(GRADE_FAULT_DIR)/not_read $(GRADE_LIMITS) | tee $(GRADE_FAULT_DIR)/not_read.log
 	grep -q '^FAIL .*line not understood' $(GRADE_FAULT_DIR)/not_read.log
 
+# SPARE CELLS
+# The spare groups of release 1.4's routed layout against their rules, and the list of every spare cell, which the
+# hand-off carries. The fault case plants three faults in copies of the routed DEF (one spare unfixed, one spare
+# input moved to another group's tie and one group removed), and passes only when the check fails on each.
+
+SPARE_CELLS = python3 $(ROOT)/scripts/spare_cells.py --settings $(ROOT)/flow/l32/config.mk --clock-tree
+SPARE_FAULT_DIR = $(RELEASE_BUILD)/spares_fault
+
+.PHONY: own-spares own-spares-fault
+
+own-spares:
+	$(SPARE_CELLS) $(SIGNOFF_DEF)
+
+# The list is written from the project's root, so that its first line names the DEF by a path in the checkout.
+$(SPARE_LIST): $(LAYOUT_GDS) $(ROOT)/scripts/spare_cells.py $(ROOT)/flow/l32/config.mk
+	mkdir -p $(@D)
+	cd $(ROOT) && $(SPARE_CELLS) $(patsubst $(ROOT)/%,%,$(LAYOUT_DEF)) --list $@ > $(@:.csv=.log) || \
+		{ tail -n 5 $(@:.csv=.log); exit 1; }
+
+own-spares-fault:
+	rm -rf $(SPARE_FAULT_DIR)
+	mkdir -p $(SPARE_FAULT_DIR)
+	perl -pe 's/^(\s*- spare_5_nand2_0 \S+ \+) FIXED /$$1 PLACED /' $(SIGNOFF_DEF) > $(SPARE_FAULT_DIR)/unfixed.def
+	perl -pe 's/ \( spare_5_nand2_0 A \)//; s/^(\s*- spare_6_low) /$$1 ( spare_5_nand2_0 A ) /' $(SIGNOFF_DEF) \
+		> $(SPARE_FAULT_DIR)/retied.def
+	removed=$$(grep -c '^ *- spare_7_[^ ]* [^ ]* + ' $(SIGNOFF_DEF)); perl -ne 'next if /^\s*- spare_7_\S+ \S+ \+ /; \
+		s/^COMPONENTS (\d+) ;/"COMPONENTS " . ($$1 - '$$removed') . " ;"/e; s/ \( spare_7_\S+ \S+ \)//g; print' \
+		$(SIGNOFF_DEF) > $(SPARE_FAULT_DIR)/removed.def
+	for fault in unfixed retied removed; do ! cmp -s $(SIGNOFF_DEF) $(SPARE_FAULT_DIR)/$$fault.def || exit 1; done
+	$(SPARE_CELLS) $(SPARE_FAULT_DIR)/unfixed.def > $(SPARE_FAULT_DIR)/unfixed.log; status=$$?; \
+		cat $(SPARE_FAULT_DIR)/unfixed.log; \
+		test $$status -eq 1 && grep -q '^MISS fixed: .* not so: spare_5_nand2_0$$' $(SPARE_FAULT_DIR)/unfixed.log
+	$(SPARE_CELLS) $(SPARE_FAULT_DIR)/retied.def > $(SPARE_FAULT_DIR)/retied.log; status=$$?; \
+		cat $(SPARE_FAULT_DIR)/retied.log; \
+		test $$status -eq 1 && grep -q '^MISS ties: .*spare_5_nand2_0/A on spare_6_low' $(SPARE_FAULT_DIR)/retied.log
+	$(SPARE_CELLS) $(SPARE_FAULT_DIR)/removed.def > $(SPARE_FAULT_DIR)/removed.log; status=$$?; \
+		cat $(SPARE_FAULT_DIR)/removed.log; \
+		test $$status -eq 1 && grep -q '^MISS groups: ' $(SPARE_FAULT_DIR)/removed.log
+
 # SIGN-OFF
 # Rebuilds release 1.0 from the checkout, then the ECO of release 1.1 on release 1.0's layout, then release 1.2's
 # layout of revision 1 and release 1.3's layout of speed grade 2. For each, the sign-off command runs on its own
@@ -592,6 +797,7 @@ signoff:
 	$(MAKE) --no-print-directory RELEASE=1.1 release-signoff || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.2 release-signoff || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.3 release-signoff || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.4 release-signoff || status=1; \
 	exit $$status
 
 release-signoff: views release-picture
@@ -599,7 +805,7 @@ release-signoff: views release-picture
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory clock-figures path-classes command-path || status=1; \
-	$(if $(filter 1.2 1.3,$(RELEASE)),$(MAKE) --no-print-directory port-arrivals || status=1;) \
+	$(if $(filter 1.2 1.3 1.4,$(RELEASE)),$(MAKE) --no-print-directory port-arrivals || status=1;) \
 	exit $$status
 
 ifeq ($(RELEASE),1.0)
@@ -608,6 +814,8 @@ else ifeq ($(RELEASE),1.1)
 release-picture: eco-picture eco-layout
 else ifeq ($(RELEASE),1.2)
 release-picture: rec1-picture
-else
+else ifeq ($(RELEASE),1.3)
 release-picture: grade2-picture
+else
+release-picture: l32-picture
 endif

@@ -294,3 +294,71 @@ finding below was checked against the plan, and the plan was fixed. No target wa
        placement and buffering, and only then from upsizing.
      - The floorplan check on the grade's synthesized netlist (``make own-layout RELEASE=1.3``) and the synthesis
        table in the record of runs g2-1 to g2-9.
+
+Derivative L32 (release 1.4)
+----------------------------
+
+The plan of release 1.4 (revision 1 at 32 lanes with eight SRAMs, its own outline and abstract, and spare cells) was
+reviewed by reading, against the released benches, case generator, flow scripts and run records, before its sources
+were made. Each finding below was checked against the plan, and the plan was fixed. No target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L32-1
+     - serious
+     - A copy that changes only the ``LANES`` defaults of the top module and the testbench feeds the 32-lane bench
+       the 36-lane cases, since the generator builds all twelve runs at 36 lanes, so every run fails, and with it
+       the gate simulation, coverage, mutants and the power workload. The four-state reset bench and the scan bench
+       fix 36 lanes of their own.
+     - ``derivative/l32.patch`` sets ``LANES`` to 32 in the top module and the three benches and gives the
+       generator's twelve runs 32 lanes, in a copy of revision 1 whose cases stay in its own folder. The generator's
+       own claims then failed on one restart case, whose hand-picked source state depends on the lane count, so
+       the patch also moves that state from 1008 to 1012. The released files stay locked.
+     - ``make l32-patch-check`` and its fault case, ``make ci-l32`` (the copy's model tests, generator check,
+       32-lane short run and four-state test), sign-off's bench, coverage and mutant checks of ``cpe_slice_l32``
+       (verification plan, Derivative L32) and the scan flush of the derivative's routed netlist.
+   * - L32-2
+     - serious
+     - A spare flop with its clock tied low is an unclocked register that stops the flow's placement check and
+       fails sign-off's ``constrained`` check. As a ``DFFHQN`` it becomes a scan flop on a chain that never shifts,
+       and as an ``SDFH`` outside the chains both chain checks report it.
+     - The spare flop is an ``SDFHx1`` with D tied low, its clock on the free-running clock net, so the tree builder
+       gives it its nearest leaf, and its scan enable on ``scan_en``. The groups are inserted after the scan swap and
+       before global placement, so the chain stitch takes each spare flop into its neighbours' chain, and their
+       area is a term of the outline.
+     - ``make own-spares RELEASE=1.4`` (clock, scan enable and chain of every spare flop) and its fault case, the
+       chain figures of ``make own-layout RELEASE=1.4``, the scan flush, and sign-off's ``constrained`` and
+       ``clocks`` checks of ``cpe_slice_l32``.
+   * - L32-3
+     - moderate
+     - Spare cells inserted in the layout have no counterpart in the synthesized netlist or the RTL, so ``equiv``
+       and ``rtl`` might refuse the spare registers. Every spare gate has tied inputs, so ``structure`` reports
+       constant outputs, and spares put into synthesis are removed unless kept.
+     - Every spare cell is named under ``spare_``. The gates' outputs are open, and ``structure`` finds no constant
+       output on a net without loads, so the ``[[allow]]`` entry planned on the prefix matched nothing and failed
+       the check (run l32-3); it was removed. ``equiv`` and ``rtl`` were tried on the floorplan with two groups (``make
+       l32-spare-trial``): both passed, ``equiv`` with 6 of 6 items and ``rtl`` with 7 of 7, so the groups stay
+       inserted by the layout and are not kept through synthesis.
+     - The trial, and sign-off's ``structure``, ``equiv`` and ``rtl`` checks of ``cpe_slice_l32``.
+   * - L32-4
+     - moderate
+     - The area ceiling of 7,300 um2 lies under the plan's own projection, because release 1.2 grew by 1.056 from
+       synthesis to routing, so 6,900 um2 of synthesized cells become about 7,290 um2 before the spare groups.
+     - The ceiling was derived at the first synthesis, before the first layout, as 1.06 times the synthesized area
+       with scan flops counted plus the spare groups: 1.06 x 6,764.3 + 55 x 1.210 = 7,237 um2.
+     - The ``cell_area_um2`` goal of ``signoff/cpe_slice_l32.toml``.
+   * - L32-m
+     - minor
+     - The outline was planned as a goal of the configuration while the flow's settings fix the released outline,
+       and "within 15 um" named no measure.
+     - ``flow/l32/outline.tcl`` computes the outline from the derivative's netlist and spare groups, and the
+       outline is a ``die_area_um2`` goal until it joins the locked limits. Reach is the Manhattan distance from a
+       cell's centre to a group's centre, at most 15 um, with 55 groups on this outline.
+     - The ``die_area_um2`` goal, the reach figure of ``make own-spares RELEASE=1.4`` and the floorplan check.

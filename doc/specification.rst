@@ -374,3 +374,130 @@ a locked copy. Its frozen table starts from the release 1.0 routed database and 
 outline and the logic outside the patch. The patch's cells are excepted by name, with the reason. Its own goals are
 on the cells added, removed and moved and on the nets rerouted, set from the patch before the run with an allowance
 for hold cells. Equivalence is proved against the whole synthesis of the revision-1 RTL and against that RTL.
+
+Derivative L32
+--------------
+
+Release 1.4 (``cpe_slice_l32``) is revision 1 built at ``LANES = 32``, the configuration of the requirements' product
+figures: 32 symbols per cycle and one pilot every 16 symbols, 34 GBd at 1.0625 GHz. Function, latency (22 cycles),
+constraints, clocks, modes and corners are those of revision 1. The 36-lane releases stay as they are.
+
+Sources
+~~~~~~~
+
+The RTL takes ``LANES`` as a parameter, but the testbench cannot override it and the case generator builds its twelve
+runs at 36 lanes. The derivative is therefore made as ECO 1 was. ``derivative/l32.patch`` is applied to a copy of the
+revision-1 sources under ``build/l32/src``, and the released RTL, testbenches, model, tests and ECO patches are never
+edited. ``make l32-source`` copies ``build/eco1/src``, applies the patch and generates the cases into the copy's own
+``tests/cases``. The patch changes these lines and no others:
+
+* the default of ``LANES`` in ``cpe_slice``, the testbench, the four-state reset bench and the scan bench, from 36 to 32
+* the lane count of the generator's twelve runs, from 36 to 32
+* the PRBS source state of the first restart case in ``start_up``, from 1008 to 1012 beats ahead
+
+The last line is needed because the random stream before that case depends on the lane count. At 32 lanes the wrong
+pilots of state 1008 leave the estimated row at 0, so the restart would clear nothing and the generator's own check
+fails. State 1012 is the nearest later one whose block reads row 3. The lane runs keep their 30 and 36 lanes.
+``make l32-patch-check`` holds the patch to these lines.
+
+The scan flush reads the chain count from the flow's settings and traces the chains with the floorplan check's LEF
+reader. Those files are copied in as they stand, and the copy gets a link to the derived platform's LEF folder.
+
+What moves with the lane count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every other port and register is as in revision 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Revision 1 (36 lanes)
+     - Derivative L32
+   * - ``in_data`` and ``out_data``
+     - 432 bits
+     - 384 bits
+   * - Pilot lanes
+     - 0 and 18
+     - 0 and 16
+   * - Lane groups of the smoothed phase
+     - five (the last of four lanes)
+     - four of eight lanes
+   * - SRAMs (``fakeregfile_32x46``)
+     - nine, 408 of 414 bits used
+     - ceil(30 x 12 / 46) = 8, 360 of 368 bits used
+   * - ``ID``
+     - ``0xC501_0124``
+     - ``0xC501_0120``
+   * - ``SCAN_CHAINS``
+     - 16
+     - 16
+
+``SCAN_CHAINS`` stays 16 because about 7,000 registers
+(an estimate before synthesis) give about 440 flops a chain, well under the limit of 1,000.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline has the block's shape, a rectangle W x H (H = 0.75 W) with its north-east quarter notched, and is sized
+as release 1.0's was (section Floorplan), with the spare cells as a term of their own. ``flow/l32/outline.tcl``
+computes it at every floorplan from the synthesized netlist, so release 1.0's fixed ``DIE_AREA`` and ``CORE_AREA``
+never reach the derivative.
+
+* The first synthesis of the 32-lane copy (``make l32-synth``) gave 45,167 cells and 6,994 registers, 1.4% under the
+  plan's estimate of 45,800 cells and about 7,000 registers, so the estimate stands. The cells take 6,254.5 um2, and
+  6,764.3 um2 with every flop counted as the scan flop that replaces it. The eight SRAMs take 817.2 um2.
+* A spare group is ten cells and a tie cell, 1.210 um2 (section Spare cells). The lattice on this outline has 55
+  groups, 66.6 um2. The outline step repeats the sizing until the group count of the outline it gives stops changing.
+* The L needs (6,764.3 + 817.2 + 66.6) / 0.53 = 14,432 um2. Rounding W up to two sites and H to two rows gives a die of
+  163.620 x 123.120 um (20,144.9 um2, 5.4% under the released 21,289.1 um2) with an L of 14,494.0 um2, which starts
+  52.77% full. The notch is x > 81.810 um and y > 61.560 um, and the core lies one margin inside the die (1.080 to
+  162.540 um by 1.080 to 122.040 um).
+
+The floorplan scripts of release 1.0 find their objects by query and take the lane count from the ports, so they draw
+the derivative's floorplan unchanged:
+
+* 389 west pins (``in_*`` in lane order, with ``in_valid``, ``in_mark``, ``in_sof``, ``rst_n`` and ``in_ready``
+  between lanes 15 and 16) over the full height, one every 0.311 um.
+* 387 east pins (``out_*``) below the notch over 59.4 um, one every 0.153 um, on M4 and M6 in turn as in release 1.0.
+* The eight SRAMs in two columns of four, SRAM k at the height of its lanes, 11.3 um apart within a column and with
+  a 5.4 um channel between the columns. The phase path centres on lane 16's height.
+* Rails and straps at release 1.2's pitches and widths, stopping at the notch.
+
+Spare cells
+~~~~~~~~~~~
+
+A later fix of the derivative should need new masks for the metal layers only, so spare cells are placed from the
+start. A group holds two NAND2x1, two NOR2x1, two INVx1, one BUFx2 (the kit's smallest buffer), one AOI22x1, one
+OAI22x1 and one SDFHx1, all RVT, and a TIELOx1 that holds every logic input and the flop's D low. Gate outputs are left
+open. Every cell is named ``spare_<group>_<role>``.
+
+* The groups lie on a lattice over each of the L's two rectangles (the west half at full height and the east half
+  below the notch). Rows are at most 14 um apart, points 28 um apart along a row, and every other row is shifted by
+  14 um. Any place in the core is then within about 14 um of Manhattan distance of a lattice point, which leaves
+  about 1 um for the group's own size and legalization against the reach of 15 um. Each group is placed on free sites next to its
+  point.
+* ``flow/l32/spare_cells.tcl`` inserts the groups after the scan swap and before the first global placement and fixes
+  them. The gates, the tie cells and the tie nets are marked dont-touch, so that no repair sizes, buffers or removes
+  them. The flops stay unmarked, because the chain stitch and the tree builder must connect them.
+* The spare flop is a scan register like any other. Its clock pin is on the free-running clock net, so the tree
+  builder clocks it from its nearest leaf, its scan enable is on ``scan_en``, and the chain stitch takes it into its
+  neighbours' chain. A fix that uses it therefore stays testable, and no register of the block is unclocked.
+* ``scripts/spare_cells.py`` checks the groups on the routed layout (count, masters, ties, open outputs, clock,
+  scan enable, chain, fixed status and reach) and writes the list of every spare cell with its master and place.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps release 1.2's tree (LVT buffers, the SRAM taps under the lead rule, the chains stitched again
+along the tree, one hold repair after global routing with a 12 ps margin) with three changes, each from a run of the
+record "Derivative L32 layouts":
+
+* The tree builder buffers every clock wire longer than 45 um. Without that limit the 32-lane tree had seven levels,
+  its root net spanned 150 um, and its farthest pins saw 68 ps of slew at TT. With it the tree has nine levels, the
+  worst clock pin sees 36 ps and the mean insertion delay at SS is 243 ps.
+* The SRAM tap buffers that share a tree net are stacked away from its driver, one every four rows, because eight
+  clock buffers in one spot made the block's worst VSS drop.
+* Hold is repaired with the HB4 alone, which covers the 40 ps that an input port path needs at FF where the HB3 took
+  two cells.

@@ -366,3 +366,65 @@ Known weaknesses
 * The pilot angles of steered beats come from the model's own angle procedure, so the generator's slot rules are
   independent of the model in timing and counting, but not in the angles.
 * Gate-level simulation at revision 1 is not part of this work. It comes from the ECO's whole sign-off run.
+
+Derivative L32
+--------------
+
+The derivative's model, generator, benches and vectors are revision 1's, run from the patched copy in
+``build/l32/src`` at 32 lanes. The tests and where they run:
+
+* the model's own tests and the generator's check (``gen_cases.py --check``, which regenerates every run, compares it
+  with the file and confirms each run's claims) in CI
+* a short run of the copy's bench (``packets``, which reads ``ID`` and carries data on every lane) in CI
+* the four-state reset test in CI
+* the lock, design, bench, coverage and mutant checks of ``signoff/cpe_slice_l32.toml`` in CI and in sign-off
+* the scan flush of the copy's scan bench on the derivative's routed netlist, in sign-off (``make own-scan-flush
+  RELEASE=1.4``)
+
+``make ci-l32`` runs the CI steps above together with the patch check and its fault case, and ``make ci`` runs it
+beside the other steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Check
+     - Result at 32 lanes
+     - Command
+   * - model tests
+     - 19 of 19, ``ID`` 0xC5010120
+     - ``python3 build/l32/src/model/test_model.py``
+   * - generator check
+     - 14 of 14 runs current, every claim met
+     - ``python3 build/l32/src/tests/gen_cases.py --check``
+   * - short run
+     - BENCH PASS, 1,621 cycles, 1.2 s
+     - ``make l32-short-run``
+   * - four-state reset test
+     - BENCH PASS, 440 cycles, seeds 1 to 6 (CI runs seed 1)
+     - ``bash build/l32/src/tests/four_state.sh SEED``
+   * - bench runs
+     - 12 of 12, ``bench_lanes`` 32, ``bench_symbols_per_cycle`` 32, latency 22 cycles
+     - ``signoff run signoff/cpe_slice_l32.toml --only lock,design,bench,coverage,mutants`` (run ``l32_function``)
+   * - coverage
+     - 489 of 489 lines, 185 of 185 branches
+     - the same run
+   * - mutants
+     - 30 of 30, and 20 of 20 in control logic
+     - the same run
+   * - patch check
+     - 6 changes, 0 misses. The fault case (``SCAN_CHAINS`` set to 8) fails on that line.
+     - ``make l32-patch-check l32-patch-check-fault``
+   * - CI time
+     - 4 min 49 s with the copy built, about 12 s more to build it
+     - ``make ci-l32`` on four cores
+
+With the lane count changed alone, the generator's check fails on the first restart case of ``start_up``, whose
+wrong pilots then leave the row at 0. The patch moves that case's source state (specification, section Derivative
+L32). The generator's own claims caught this.
+
+The copy's scan flush was tried on a trial 32-lane synthesis without scan. It read the flow's settings and the LEF,
+compiled the scan bench against the 384-bit ports and reported all 16 chains missing, as it must for that netlist.
+On the routed netlist of release 1.4 (run l32-5, and again in run release-1.4) the flush passed: 16 chains of 440
+or 441 flops, the 55 spare flops among them, every one shifted through. Sign-off's gate-level simulation of the same
+netlist passed 24 of 24 items.

@@ -28,13 +28,23 @@ class Report:
 
 # SETTINGS
 
+# A settings file of a later release includes the one that it builds on, through a path relative to its own folder.
 def read_settings(path):
     text = open(path).read().replace("\\\n", " ")
     settings = {}
     for line in text.splitlines():
-        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
+        if line.lstrip().startswith("include"):
+            raise ValueError(f"include not understood in {path}: {line.strip()}")
+        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?+]?=\s*(.*)", line)
         if match:
-            settings[match.group(1)] = match.group(2).strip()
+            if "+=" in line.split("#")[0] and match.group(1) in settings:
+                settings[match.group(1)] += " " + match.group(2).strip()
+            else:
+                settings[match.group(1)] = match.group(2).strip()
     return settings
 
 
