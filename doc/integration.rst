@@ -449,3 +449,141 @@ A chip that moves from release 1.2 to release 1.3 must:
 * keep its equalizer and demapper registers at the block's mean arrival, which has not moved,
 * allow for 131.7 mW (15 mW more) on the block's straps, and
 * take release 1.3's scan order from its netlist: the chains hold the same 7,546 flops in 16 chains of 471 or 472.
+
+Derivative L32 (release 1.4)
+----------------------------
+
+Release 1.4 is revision 1 at 32 lanes: 32 symbols per cycle, pilots at lanes 0 and 16, eight SRAMs and an ``ID`` of
+``0xC501_0120``. Its function, registers, latency, clocks, modes and constraints (``constraints/cpe_slice.sdc``) are
+those of releases 1.1 and 1.2 at 32 lanes, with the buses 384 bits wide. It is a new block for the chip: outline,
+pins, abstract, timing, power and drop all differ from the 36-lane releases, and nothing of the 36-lane abstract
+carries over. Its views are committed in ``views/release_1_4/`` (abstract, timing models, standalone SDCs and the
+list of spare cells), and ``make views RELEASE=1.4`` rebuilds them with the netlist and SPEF in
+``build/release_1_4/views/``. The figures below come from run release-1.4.
+
+Outline and notch
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - Die
+     - 0 to 163.620
+     - 0 to 123.120
+   * - Notch, outside the block
+     - 81.810 to 163.620
+     - 61.560 to 123.120
+   * - Core rows, west half
+     - 1.080 to 80.730
+     - 1.080 to 122.040
+   * - Core rows, east half
+     - 80.730 to 162.540
+     - 1.080 to 60.480
+
+As in the 36-lane releases, nothing of the block lies in the notch, the abstract gives the L on the OVERLAP layer,
+and the SRAM cells in the GDS are empty.
+
+Pins and straps
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+     - Order, south to north or west to east
+   * - Equalizer input
+     - ``in_data[383:0]``, ``in_valid``, ``in_mark``, ``in_sof``, ``rst_n``, ``in_ready``
+     - west, y = 1.212 to 121.884, one every 0.311 um
+     - M4 and M6 in turn
+     - ``in_data`` bit 0 at the south end, in lane and bit order; the controls between bits 191 and 192, at
+       y = 60.9 to 62.2
+   * - Demapper output
+     - ``out_data[383:0]``, ``out_valid``, ``out_mark``, ``out_sof``
+     - east, y = 1.164 to 60.396, one every 0.153 um
+     - M4 and M6 in turn
+     - the same order, the controls between bits 191 and 192, at y = 30.6 to 30.9
+   * - Clock and test
+     - ``scan_mode``, ``clk``, ``scan_clk``, ``scan_en``
+     - south, x = 67.9 to 69.7
+     - M5
+     - in that order
+   * - Scan chains
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south, x = 4.3 to 155.4
+     - M5
+     - chain 0 at the west end
+
+VDD and VSS are M7 straps 0.544 um wide at a pitch of 12 um, as in the 36-lane releases: VSS at x = 4.08 + 12k
+(14 straps) and VDD at x = 10.08 + 12k (13 straps). Those west of the notch run from y = 1.071 to 122.049, those
+east of it from y = 1.071 to 61.488. Each strap is a pin of its full length, and the supply must enter along the
+straps.
+
+Clock
+~~~~~
+
+Insertion delay of ``clk`` (mean over the registers, and the earliest and latest register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ps)
+     - Earliest to latest register (ps)
+   * - SS
+     - 243.4
+     - 232.8 to 252.4
+   * - TT
+     - 180.9
+     - 172.0 to 189.3
+   * - FF
+     - 146.2
+     - 137.9 to 155.3
+
+The port registers lie within 10.3 ps of the mean at SS. The SRAMs are clocked 25.2 to 45.3 ps ahead of their
+launching registers at FF. With the chip's equalizer and demapper registers at the block's mean arrival, the port
+paths have input setup +198.0 ps, output setup +226.1 ps and ``rst_n`` to ``in_ready`` +77.9 ps at SS, and input
+hold +28.8 ps, output hold +35.4 ps and ``rst_n`` to ``in_ready`` +28.2 ps at FF (``make port-arrivals
+RELEASE=1.4``).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The block draws 105.1 mW on the workload at TT (70.9 mW of it in the eight SRAMs, an estimate from their typical view and the 3 mW each that the drop analysis adds). Fed along its
+straps, the static drop is 2.61% (18.2 mV) on VDD and 1.47% (10.3 mV) on VSS, at the SRAMs, so 0.39% on VDD and
+1.53% on VSS of the 3% remain for the chip's grid.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 55 groups of spare cells, 605 cells in all, on a lattice over the L, so that a later fix can be made
+in the metal layers alone. Every standard cell lies within 15 um (Manhattan, 14.6 um at worst) of a group.
+``views/release_1_4/cpe_slice_spare_cells.csv`` lists each spare cell with its master, place and group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Names
+     - State as delivered
+   * - two NAND2x1, two NOR2x1, two INVx1, one BUFx2, one AOI22x1, one OAI22x1 (RVT)
+     - ``spare_<group>_nand2_0``, ``_nand2_1``, ``_nor2_0``, ``_nor2_1``, ``_inv_0``, ``_inv_1``, ``_buf``,
+       ``_aoi22``, ``_oai22``
+     - inputs on the group's tie net ``spare_<group>_low``, outputs open
+   * - one SDFHx1
+     - ``spare_<group>_flop``
+     - clock from the nearest leaf of the tree, D on the tie net, scan enable on ``scan_en``, in its neighbours'
+       scan chain
+   * - one TIELOx1
+     - ``spare_<group>_tie``
+     - drives the tie net
+
+A metal-only fix picks a group near the logic to be changed, clears the cells' and the tie net's dont-touch marks in
+the database, disconnects the inputs it needs from the tie net, connects them and the output to the logic, and
+reroutes the nets it touched. The spare flop keeps its clock, scan enable and chain place, so the chains stay whole.
+Such a fix changes only the cells' connections, so it needs new masks for the metal and via layers alone.

@@ -496,3 +496,91 @@ paths rest on the macro's typical view.
      - 0 (DRC and router)
      - 7,820 (cells, sign-off's count)
      - release_1_3
+   * - l32 trial placement
+     - ``3762bbb`` with ``eco/rtl.patch`` and ``derivative/l32.patch``
+     - 32
+     - layout of the 32-lane synthesis on its own outline with release 1.2's recipe, no spare cells
+     - +26.4 (estimate)
+     - 0
+     - not read
+     - 2 after repair
+     - 0 (router)
+     - not read
+     - l32
+   * - l32-1
+     - ``3762bbb`` with ``eco/rtl.patch`` and ``derivative/l32.patch``
+     - 32
+     - 56 spare groups; sign-off slack and electrical checks
+     - +24.8
+     - 0
+     - +12.3
+     - not kept
+     - 0 (router)
+     - not read
+     - l32
+   * - l32-2
+     - ``3762bbb`` with ``eco/rtl.patch`` and ``derivative/l32.patch``
+     - 32
+     - 55 spare groups
+     - +16.1 (estimate)
+     - 0
+     - +5.3 (estimate)
+     - not kept
+     - 0 (router)
+     - not read
+     - l32
+   * - l32-3
+     - ``3762bbb`` with ``eco/rtl.patch`` and ``derivative/l32.patch``
+     - 32
+     - HB4 hold repair; whole sign-off run (structure, record failed), census
+     - +27.1
+     - 0
+     - +12.5
+     - 1 after repair
+     - 0 (DRC and router)
+     - 7,233
+     - l32
+   * - l32 lead trial
+     - ``3762bbb`` with ``eco/rtl.patch`` and ``derivative/l32.patch``
+     - 32
+     - SRAM clock lead of 15 ps; not kept (1,154 hold buffers)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - l32
+   * - l32-4
+     - ``3762bbb`` with ``eco/rtl.patch`` and ``derivative/l32.patch``
+     - 32
+     - SRAM taps stacked apart, wide clock nets; sign-off power and drop
+     - +20.7 (estimate)
+     - 0
+     - +4.8 (estimate)
+     - 4 after repair
+     - 0 (router)
+     - not read
+     - l32
+   * - l32-5
+     - ``3762bbb`` with ``eco/rtl.patch`` and ``derivative/l32.patch``
+     - 32
+     - clock wires buffered over 45 um, no wide nets; whole sign-off run (record failed), census
+     - +33.5
+     - 0
+     - +11.9
+     - 2 after repair
+     - 0 (DRC and router)
+     - 7,227
+     - l32
+   * - release-1.4
+     - ``3762bbb`` with ``eco/rtl.patch`` and ``derivative/l32.patch``
+     - 32
+     - SIGNOFF PASS of the five configurations by make signoff on a clean clone at ``86f4ca6`` with the views; release 1.4's release bars
+     - +33.5
+     - 0
+     - +11.9
+     - 2 after repair
+     - 0 (DRC and router)
+     - 7,227 (cells, sign-off's count)
+     - release_1_4

@@ -2,12 +2,14 @@
 
 `cpe_slice` is the pilot-aided carrier phase recovery slice of a 100G coherent-lite DSP (DP-QPSK near 31 GBd, two
 slices per chip, one per polarization). Every 941 ps cycle (842 ps in speed grade 2) it takes a beat of 36 equalized
-symbols, estimates the carrier phase from two known pilots per beat with an 8-tap Wiener smoother whose taps follow
-the measured phase-noise variance, and derotates every symbol. It is built for ASAP7 with M8 and M9 removed, in a
-168.480 x 126.360 um rectangle whose north-east quarter is left to the chip's frequency-offset estimator.
+symbols (32 in derivative L32), estimates the carrier phase from two known pilots per beat with an 8-tap Wiener
+smoother whose taps follow the measured phase-noise variance, and derotates every symbol. It is built for ASAP7 with
+M8 and M9 removed, in a 168.480 x 126.360 um rectangle (163.620 x 123.120 um for derivative L32) whose north-east
+quarter is left to the chip's frequency-offset estimator.
 
-Four releases stand in this repository. All four are signed off. Releases 1.0 to 1.2 run `clk` at 1.0625 GHz (941
-ps), and release 1.3 is speed grade 2 of revision 1 at 1.1875 GHz (842 ps).
+Five releases stand in this repository. All five are signed off. Releases 1.0 to 1.2 run `clk` at 1.0625 GHz (941
+ps), release 1.3 is speed grade 2 of revision 1 at 1.1875 GHz (842 ps), and release 1.4 is derivative L32, revision 1
+at 32 lanes and 1.0625 GHz with spare cells for a later metal-only fix.
 
 - **Release 1.0** (commit `2adad1a`, RTL frozen at `3762bbb`): run release-1.0 gave SIGNOFF PASS (`make signoff` on
   a clean clone, with `--record`) and passed the release bars (`signoff run signoff/cpe_slice.toml --release`,
@@ -27,8 +29,7 @@ ps), and release 1.3 is speed grade 2 of revision 1 at 1.1875 GHz (842 ps).
   all three releases: SIGNOFF PASS for the three configurations, and the own checks of all three passed, release
   1.2's census targets among them. The release bars of release 1.2 (`signoff run signoff/cpe_slice_rec1.toml
   --release` on the same build) gave SIGNOFF PASS with 31 checks passed and nothing pending. Commits after
-  `d0d165f` change only documents, run records, two comments in `flow/rec1/` and the recorded rows of
-  `runs/signoff.csv`.
+  `d0d165f` leave every file that release 1.2's build reads as it was, but for two comments in `flow/rec1/`.
 - **Release 1.3** (commit `dda0b83`) is speed grade 2: revision 1 closed at 842 ps, with the function, ports, pins,
   outline and abstract of release 1.2, from its own synthesis (high effort, area first, 53.59% starting utilization)
   and layout on release 1.0's floorplan. Its M6 straps stand at 3.6 um to keep release 1.2's static drop at the
@@ -36,40 +37,50 @@ ps), and release 1.3 is speed grade 2 of revision 1 at 1.1875 GHz (842 ps).
   clean clone at `dda0b83`, with `--record`, 132 minutes) rebuilt and signed off all four releases: SIGNOFF PASS for
   the four configurations, and the own checks of all four passed, release 1.3's grade figures and census targets
   among them. The release bars of release 1.3 (`signoff run signoff/cpe_slice_grade2.toml --release` on the same
-  build) gave SIGNOFF PASS with 31 checks passed and nothing pending. Commits after `dda0b83` change only documents, run records and the recorded rows of
-  `runs/signoff.csv`.
+  build) gave SIGNOFF PASS with 31 checks passed and nothing pending. Commits after `dda0b83` leave every file
+  that release 1.3's build reads as it was.
+- **Release 1.4** (commit `86f4ca6`) is derivative L32: revision 1 at 32 lanes (32 symbols per cycle, eight SRAMs),
+  made from a patch on a copy of revision 1's sources, synthesized with the released settings and laid out on an
+  outline of its own (163.620 x 123.120 um, 52.92% starting utilization) with release 1.2's recipe, 55 groups of
+  spare cells and its own abstract. Run release-1.4 (`make signoff` on a clean clone at `86f4ca6`, with `--record`,
+  153 minutes) rebuilt and signed off all five releases: SIGNOFF PASS for the five configurations, and the own checks
+  of all five passed, release 1.4's census targets, drop limits and spare-cell check among them. The release bars of
+  release 1.4 (`signoff run signoff/cpe_slice_l32.toml --release` on the same build) gave SIGNOFF PASS with 30 checks
+  passed and nothing pending. Commits after `86f4ca6` change only documents, run records, the layout picture and the
+  recorded rows of `runs/signoff.csv`.
 
-![Routed layout of release 1.3](runs/release_1_3_layout.png)
+![Routed layout of release 1.4, spare cells in green](runs/release_1_4_layout.png)
 
 ## Targets
 
 SRAM timing and power rest on the macro's typical view and are estimates. The figures of release 1.0 come from run
-release-1.0 at `2adad1a` (and were the same in runs release-1.1 to release-1.3), those of release 1.1 from run
-release-1.1 at `529ae6b` (the same in runs release-1.2 and release-1.3), those of release 1.2 from run release-1.2 at
-`d0d165f` (the same in run release-1.3), and those of release 1.3 from run release-1.3 at `dda0b83`. The main
-figures of all four are in `runs/signoff.csv`.
+release-1.0 at `2adad1a` (and were the same in runs release-1.1 to release-1.4), those of release 1.1 from run
+release-1.1 at `529ae6b` (the same in runs release-1.2 to release-1.4), those of release 1.2 from run release-1.2 at
+`d0d165f` (the same in runs release-1.3 and release-1.4), those of release 1.3 from run release-1.3 at `dda0b83`, and those of
+release 1.4 from run release-1.4 at `86f4ca6`. Run release-1.4 gave the figures of releases 1.0 to 1.3 again. The
+main figures of all five are in `runs/signoff.csv`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
-| --- | --- | --- | --- | --- | --- | --- |
-| Period of `clk` at SS | 941 ps (1.3: 842 ps) | 941 ps | 941 ps | 941 ps | 842 ps | sign-off |
-| Latency, input port to output port | at most 24 cycles | 22 | 22 | 22 | 22 | bench workload |
-| Throughput | at least 30 symbols and one beat per cycle | 36 symbols, 1 beat | 36 symbols, 1 beat | 36 symbols, 1 beat | 36 symbols, 1 beat | bench workload |
-| Lanes | 30 to 36, nearest 50,000 instances | 36 (48,036 at synthesis) | 36 (48,497 at synthesis) | 36 (48,497 at synthesis) | 36 (48,177 at synthesis) | sign-off |
-| Outline | 21,284 to 21,294 um2 (168.480 x 126.360 um) | 21,289 um2 | 21,289 um2 | 21,289 um2 | 21,289 um2 | sign-off |
-| Setup at SS, both modes, extracted | 0 ps (1.2: +20.2 ps) | +27.9 ps | +20.2 ps | +29.2 ps | +18.4 ps | sign-off |
-| Hold at FF, both modes, extracted | 0 ps (1.2, 1.3: +7.9 ps) | +9.6 ps | +7.9 ps | +12.5 ps | +11.7 ps | sign-off |
-| Port registers from the mean clock arrival | at most 5% of the period (47 ps, 1.3: 42 ps) | 27.8 ps | 31.6 ps | 8.3 ps | 23.7 ps | sign-off |
-| Static IR drop per rail (TT) | 3% (1.3: VDD 2.64%, VSS 1.50%) | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | VDD 2.30%, VSS 1.35% (3.4 mW per SRAM) | sign-off, own check |
-| SLVT share of instances | at most 28% | 0% | 0% | 0% | 0.60% (319 cells, 4.2 uW at TT) | own check |
-| Starting utilization over the L-shaped core | 53% ± 1 | 53.21% | 53.21% (the floorplan of 1.0) | 53.21% (the floorplan of 1.0) | 53.59% | own check |
-| Scan chains | at most 1,000 flops | 16 of 468 to 469 | 16 of 471 to 472 | 16 of 471 to 472, ordered along the tree | 16 of 471 to 472, ordered along the tree | own check |
-| No shape on M8, M9, V7, V8, V9 in the GDS | none | none | none | none | none | own check |
-| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
-| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
-| Abstract against the routed DEF and GDS | exact | equal, 35 checks | release 1.0's abstract, equal, 35 checks | release 1.0's abstract, equal, 35 checks | release 1.0's abstract, equal, 35 checks | own check |
-| Timing models against the routed block | 1 ps plus the port wire's slew growth | within it, 5 models | within it, 5 models | within it, 5 models | within it, 5 models | own check |
-| Committed views against the rebuilt ones | equal | equal | equal (models and frozen table) | equal (models) | equal (models and SDCs) | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Period of `clk` at SS | 941 ps (1.3: 842 ps) | 941 ps | 941 ps | 941 ps | 842 ps | 941 ps | sign-off |
+| Latency, input port to output port | at most 24 cycles | 22 | 22 | 22 | 22 | 22 | bench workload |
+| Throughput | at least 30 symbols and one beat per cycle (1.4: 32 symbols) | 36 symbols, 1 beat | 36 symbols, 1 beat | 36 symbols, 1 beat | 36 symbols, 1 beat | 32 symbols, 1 beat | bench workload |
+| Lanes | 30 to 36, nearest 50,000 instances (1.4: 32) | 36 (48,036 at synthesis) | 36 (48,497 at synthesis) | 36 (48,497 at synthesis) | 36 (48,177 at synthesis) | 32 (45,159 at synthesis) | sign-off |
+| Outline | 21,284 to 21,294 um2 (168.480 x 126.360 um; 1.4: 20,140 to 20,150 um2, 163.620 x 123.120 um, a goal) | 21,289 um2 | 21,289 um2 | 21,289 um2 | 21,289 um2 | 20,145 um2 | sign-off |
+| Setup at SS, both modes, extracted | 0 ps (1.2, 1.4: +20.2 ps) | +27.9 ps | +20.2 ps | +29.2 ps | +18.4 ps | +33.5 ps | sign-off |
+| Hold at FF, both modes, extracted | 0 ps (1.2 to 1.4: +7.9 ps) | +9.6 ps | +7.9 ps | +12.5 ps | +11.7 ps | +11.9 ps | sign-off |
+| Port registers from the mean clock arrival | at most 5% of the period (47 ps, 1.3: 42 ps) | 27.8 ps | 31.6 ps | 8.3 ps | 23.7 ps | 10.3 ps | sign-off |
+| Static IR drop per rail (TT) | 3% (1.3, 1.4: VDD 2.64%, VSS 1.50%) | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | VDD 2.64%, VSS 1.50% | VDD 2.30%, VSS 1.35% (3.4 mW per SRAM) | VDD 2.61%, VSS 1.47% | sign-off, own check |
+| SLVT share of instances | at most 28% | 0% | 0% | 0% | 0.60% (319 cells, 4.2 uW at TT) | 0% | own check |
+| Starting utilization over the L-shaped core | 53% ± 1 | 53.21% | 53.21% (the floorplan of 1.0) | 53.21% (the floorplan of 1.0) | 53.59% | 52.92% (its own outline, spare cells counted) | own check |
+| Scan chains | at most 1,000 flops | 16 of 468 to 469 | 16 of 471 to 472 | 16 of 471 to 472, ordered along the tree | 16 of 471 to 472, ordered along the tree | 16 of 440 to 441, ordered along the tree, spare flops included | own check |
+| No shape on M8, M9, V7, V8, V9 in the GDS | none | none | none | none | none | none | own check |
+| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
+| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| Abstract against the routed DEF and GDS | exact | equal, 35 checks | release 1.0's abstract, equal, 35 checks | release 1.0's abstract, equal, 35 checks | release 1.0's abstract, equal, 35 checks | its own abstract, equal, 35 checks | own check |
+| Timing models against the routed block | 1 ps plus the port wire's slew growth | within it, 5 models | within it, 5 models | within it, 5 models | within it, 5 models | within it, 5 models | own check |
+| Committed views against the rebuilt ones | equal | equal | equal (models and frozen table) | equal (models) | equal (models and SDCs) | equal (abstract, models, SDCs and spare-cell list) | sign-off |
 
 The ECO's own goals, set from the patch before the run (`signoff/cpe_slice_eco1.toml`), and its frozen check:
 
@@ -116,6 +127,29 @@ Release 1.3's own targets, from the plan of speed grade 2, with release 1.2's fi
 | Skew over the registers at SS, outside the named group | at most 50 ps | 18.3 ps | 25.3 ps (38.4 ps with it) | own check |
 | Slew at any clock pin of the tree at TT | at most 60 ps | 55.0 ps | 52.6 ps | own check |
 | SRAM read hold at SS (estimate) | at least +40.8 ps | +78.7 ps | +76.6 ps | own check |
+
+Release 1.4's own targets, from the plan of derivative L32, with release 1.2's figures. The first six are goals of
+`signoff/cpe_slice_l32.toml`, set at the first synthesis before the first layout, the rest own checks of `make
+own-checks RELEASE=1.4`:
+
+| Release 1.4 figure | Target | Release 1.2 | Release 1.4 | Run |
+| --- | --- | --- | --- | --- |
+| Outline (`die_area_um2`) | 20,140 to 20,150 um2, sized at the first synthesis | 21,289 um2 | 20,145 um2 (163.620 x 123.120 um) | sign-off |
+| Setup at SS, hold at FF, both modes | at least +20.2 ps, +7.9 ps | +29.2 ps, +12.5 ps | +33.5 ps, +11.9 ps | sign-off |
+| Power on the workload at TT (`power_mw`) | at most 112 mW | 116.62 mW | 105.14 mW | sign-off |
+| Standard cell area (`cell_area_um2`) | at most 7,237 um2 (1.06 x 6,764.3 um2 synthesized, plus 66.6 um2 of spare cells) | 7,697.9 um2 | 7,227.4 um2 | sign-off |
+| Static drop, worst rail (`ir_drop_pct`) | at most 2.64% | 2.64% | 2.61% | sign-off |
+| Lanes and symbols per cycle (`bench_lanes`, `bench_symbols_per_cycle`) | 32, at least 32 | 36, 36 | 32, 32 | sign-off |
+| VSS drop from sign-off's drop report | at most 1.50% | 1.50% | 1.47% | own check |
+| Starting utilization, spare cells counted | 53% ± 1 | 53.21% | 52.92% | own check |
+| Density by quarter against the mean of the three | within 10% | within 10% (release 1.0) | +4.4%, -1.4%, -2.6% | own check |
+| SLVT share | at most 28% | 0% | 0% (no SLVT cell) | own check |
+| Hold buffers | at most 900 | 933 | 674 | own check |
+| Mean insertion delay of `clk` at SS | at most 260 ps | 233.4 ps | 243.4 ps | own check |
+| Skew over all registers at SS | at most 50 ps | 18.3 ps | 19.6 ps | own check |
+| Slew at any clock pin of the tree at TT | at most 60 ps | 55.0 ps | 36.3 ps | own check |
+| SRAM read hold at SS (estimate) | at least +40.8 ps | +78.7 ps | +76.2 ps | own check |
+| Spare cells | about 60 groups, a group within 15 um (Manhattan) of every cell, tied, fixed, clocked, scanned, listed | none | 55 groups, 605 cells, 66.6 um2, 14.61 um at worst | own check |
 
 ## Status
 
@@ -176,7 +210,40 @@ Closed for release 1.3 (speed grade 2, 842 ps):
   integration notes give the grade's budgets, insertion delays, power and drop, and what a chip moving from release
   1.2 must change. `runs/release_1_3.rst` compares release 1.2 and 1.3 by census line and by class.
 
+Closed for release 1.4 (derivative L32, 32 lanes):
+- The 32-lane sources as a patch on a copy of revision 1 (`derivative/l32.patch`, `make l32-source`): `LANES` = 32
+  in the top module and the three benches and a lane count for the case generator, held to those lines by `make
+  l32-patch-check`, with the cases in the copy's own folder and the design description in `derivative/`. The
+  derivative's bench, coverage and mutants, a 32-lane short run, its model tests and its four-state test run in CI.
+- The first synthesis (45,167 cells, within 1.4% of the estimate) and the outline sized from it with the spare
+  groups counted (`flow/l32/outline.tcl`), derived in the specification, Derivative L32.
+- The floorplan of release 1.0 drawn on the new outline, 55 spare groups inserted before global placement, fixed,
+  tied, clocked from the tree and stitched into the chains (`flow/l32/spare_cells.tcl`), with their check and list
+  (`scripts/spare_cells.py`, `make own-spares RELEASE=1.4`), and the layout (`make l32-layout`, settings and hooks in
+  `flow/l32/`, which the flows of releases 1.0 to 1.3 neither read nor hash). `runs/l32.rst` records the trial
+  placement, the spare-cell equivalence trial and runs l32-1 to l32-5.
+- `signoff/cpe_slice_l32.toml` with its goals, the own figures of release 1.4, its own abstract, timing models, SDCs
+  and spare-cell list in `views/release_1_4/`, the port paths at its own mean arrivals, and the integration notes,
+  Derivative L32. `runs/release_1_4.rst` compares release 1.2 and 1.4 by census line and by class.
+
 Open:
+- Release 1.4's patch changes one line beyond the lane counts: the source state of the first restart case of the
+  generator's `start_up` run (1008 to 1012), since at 32 lanes the generator's own claim fails on state 1008
+  (specification, Derivative L32).
+- Release 1.4 has no `[[allow]]` entry for the spare gates' constant outputs: sign-off's structure check reports no
+  constant output on a net without loads, and an entry that matched nothing failed the check (run l32-3).
+- Release 1.4's rotator group 3 (lanes 24 to 31) stands at the bend north of the south-east quarter, because moving
+  it into that quarter would put the quarter densities more than 10% off their mean, and the group repeaters stand
+  between the phase path and their groups rather than at the groups' centres (`runs/l32.rst`).
+- Release 1.4 meets several targets narrowly: cell area 7,227.4 against 7,237 um2, VDD drop 2.61% against 2.64%,
+  VSS drop 1.47% against 1.50%, spare reach 14.61 against 15 um. Its hold buffer count moved by more than 200
+  between placements with the same settings.
+- Release 1.4's spare flops are not marked dont-touch, since the chain stitch and the tree must reconnect them.
+  Repair left them as placed, and the spare-cell check fails if one changes master.
+- Release 1.4's tree has nine levels where release 1.2's has eight, from the 45 um limit on clock wires, and its mean
+  insertion delay at SS is 243.4 ps.
+- The derivative's locked limits carry no outline yet. The outline is a goal of `signoff/cpe_slice_l32.toml` until
+  it joins them.
 - Release 1.3's repairs after the tree read every -max port delay eased by half the clock spread at the reference
   pin (21.1 ps), because the layout tool derates that clock path where sign-off does not and read `rst_n` to
   `in_ready` 43 ps worse (`flow/grade2/repair_constraints.sdc`). Sign-off times the grade's SDC as written.
@@ -209,8 +276,9 @@ Open:
   worst, a leaf buffer's input). Sign-off judges only the register pins.
 - The SRAM cells in the GDS are empty, because the kit's register file has no layout.
 - The kit's technology LEF has no OVERLAP layer, so a reader drops the abstract's L-shaped outline with a warning.
-- Limits remark: `cells = 100000` in the locked limits (all four configurations) lets sign-off accept 150,000 cells
-  against about 50,000 in the requirements.
+- Limits remark: `cells = 100000` in the locked limits of the 36-lane configurations lets sign-off accept 150,000
+  cells against about 50,000 in the requirements, and `cells = 92000` in the derivative's accepts 138,000 against
+  its 45,800.
 
 ## Use
 
@@ -222,19 +290,22 @@ It checks the model and the generated files, runs the sign-off command's lock, d
 checks, the 30 and 36 lane runs, the four-state reset check, and the flow through placement with its guards, the
 equivalence of the placed netlist and the early sign-off run in both modes. It then does the same for revision 1
 from the patched copy: the model's tests, the four-state check, the lane runs and the sign-off bench, coverage and
-mutant checks of the ECO's configuration. A clean run took 10 min 45 s (`.ci/run` on a clean clone with an empty HOME,
-at `dda0b83`, beside the release run).
+mutant checks of the ECO's configuration. Last it checks the derivative's patch (and the check on a bad patch) and
+runs, from the 32-lane copy, a short run, the model's tests, the generator's check, the four-state check and the
+sign-off bench, coverage and mutant checks of `cpe_slice_l32`. A clean run took 20 min 29 s (`.ci/run` on a clean clone
+with an empty HOME, at `86f4ca6`, beside the release run).
 
 `make route` builds release 1.0's routed layout and GDS, `make views` its hand-off views, `make own-checks` runs
 the project's own checks on them. `make eco-source` builds the patched revision-1 sources under `build/eco1/src`,
-`make eco-layout` the ECO on release 1.0's routed database, `make rec1-layout` release 1.2's layout, and `make
-grade2-synth` and `make grade2-layout` release 1.3's synthesis and layout. `RELEASE=1.1`, `RELEASE=1.2` or
-`RELEASE=1.3` points `views`, `own-checks`, `clock-figures`, `path-classes` and `command-path` at that release's
-layout, and with `RELEASE=1.2` or `RELEASE=1.3` also `census` and `port-arrivals`. `make census` alone counts
-release 1.1, and `make speed-census` times release 1.2 at the grade's clock. `make signoff` does all of that for
-the four releases and runs the four sign-off configurations (about two hours). The release bars are a run of their
-own, after a recorded one: `signoff run signoff/NAME.toml --release` for `cpe_slice`, `cpe_slice_eco1`,
-`cpe_slice_rec1` and `cpe_slice_grade2`.
+`make eco-layout` the ECO on release 1.0's routed database, `make rec1-layout` release 1.2's layout, `make
+grade2-synth` and `make grade2-layout` release 1.3's synthesis and layout, and `make l32-source`, `make l32-synth`
+and `make l32-layout` release 1.4's sources, synthesis and layout (`make l32-spare-trial` repeats its equivalence
+trial with two spare groups). `RELEASE=1.1` to `RELEASE=1.4` points `views`, `own-checks`, `clock-figures`,
+`path-classes` and `command-path` at that release's layout, and with `RELEASE=1.2` or above also `census` and
+`port-arrivals`. `make census` alone counts release 1.1, and `make speed-census` times release 1.2 at the grade's
+clock. `make signoff` does all of that for the five releases and runs the five sign-off configurations (about
+two and a half hours). The release bars are a run of their own, after a recorded one: `signoff run signoff/NAME.toml
+--release` for `cpe_slice`, `cpe_slice_eco1`, `cpe_slice_rec1`, `cpe_slice_grade2` and `cpe_slice_l32`.
 
 The project needs the machine's `signoff` command, OpenROAD with its flow scripts and the ASAP7 platform in
 `$FLOW_HOME`, KLayout, Verilator, ImageMagick (for the layout picture) and Python 3. The synthesis, layout,
@@ -250,11 +321,12 @@ simulation and equivalence tools, their versions and the steps each one runs are
 | `model/` | reference model and the coefficient generator |
 | `tests/` | case generator, generated cases and the check scripts |
 | `constraints/` | SDC for both modes, and speed grade 2's beside it |
-| `flow/` | flow settings and hooks: outline, pins, SRAMs, power grid, scan, clock tree, routing, checks, the ECO's stages, release 1.2's settings and hooks in `flow/rec1/` and release 1.3's in `flow/grade2/` |
-| `scripts/` | platform derivation, the own layout checks, the view writers and checks, the run figures, the censuses, the port paths at the arrivals of the release before, and the grade's own figures |
-| `signoff/` | sign-off configurations of the four releases, the locked limits, the ECO's frozen table and the power analysis setups |
+| `flow/` | flow settings and hooks: outline, pins, SRAMs, power grid, scan, clock tree, routing, checks, the ECO's stages, release 1.2's settings and hooks in `flow/rec1/`, release 1.3's in `flow/grade2/` and release 1.4's (outline, spare cells, clock tree) in `flow/l32/` |
+| `scripts/` | platform derivation, the own layout checks, the view writers and checks, the run figures, the censuses, the port paths at the arrivals of the release before, the grade's own figures, the derivative's patch check, and the spare-cell check and list |
+| `signoff/` | sign-off configurations of the five releases, the locked limits, the ECO's frozen table and the power analysis setups |
+| `derivative/` | derivative L32: the 32-lane patch of revision 1's sources and its design description |
 | `eco/` | ECO 1: the patches of the RTL, the model and the tests, the registers whose cones the patch replaces, and the design descriptions of revision 1 at 941 ps and at the grade's 842 ps |
 | `doc/` | specification, interface note, design review, verification, integration notes |
-| `views/` | the committed LEF abstract and Liberty models, generated by `make views`, the models of releases 1.1 and 1.2 in `views/release_1_1/` and `views/release_1_2/`, and release 1.3's models and SDCs in `views/release_1_3/` |
+| `views/` | the committed LEF abstract and Liberty models, generated by `make views`, the models of releases 1.1 and 1.2 in `views/release_1_1/` and `views/release_1_2/`, release 1.3's models and SDCs in `views/release_1_3/`, and release 1.4's abstract, models, SDCs and spare-cell list in `views/release_1_4/` |
 | `runs/` | run table, run records and pictures |
 | `tools/` | everything that names the tools |
