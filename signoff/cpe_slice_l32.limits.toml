@@ -92,3 +92,8 @@ min = 32
 figure = "beats_per_cycle"          # throughput scales with the lane count
 value = "bench_symbols_per_cycle / bench_lanes"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"             # outline of the derivative, fixed at its first synthesis: 163.620 x 123.120 um, 53% starting utilization
+min = 20140
+max = 20150
