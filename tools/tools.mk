@@ -84,6 +84,15 @@ $(FIGURES_DIR)/paths_%.txt: FORCE
 		FIGURES_FILE=$@ $(LAYPNR) -exit $(ROOT)/scripts/path_classes.tcl > $(@:.txt=.log) 2>&1 || \
 		{ tail -n 2 $(@:.txt=.log); exit 1; }
 
+# The fault case of the path classes must fail, so its exit status goes to the end of its log for the make target
+# to judge.
+$(FIGURES_DIR)/paths_fault.log: FORCE
+	mkdir -p $(@D)
+	rm -f $(@:.log=.txt)
+	$(FIGURES_SESSION) MODE=func CORNER=SS SPEF_FILE=$(SIGNOFF_RUN)/parasitics/SS.spef \
+		REPORT_JSON=$(SIGNOFF_RUN)/report.json PATH_CLASSES_DROP='pilot extraction' FIGURES_FILE=$(@:.log=.txt) \
+		$(LAYPNR) -exit $(ROOT)/scripts/path_classes.tcl > $@ 2>&1; echo "exit status $$?" >> $@
+
 # The command path is timed on release 1.0's layout before the ECO and again on the ECO's layout, so the layout and
 # the folder of its parasitics may be named on the command line. The later ODB_FILE wins over the session's.
 COMMAND_PATH_ODB = $(LAYOUT_RESULTS)/6_final.odb
