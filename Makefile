@@ -42,8 +42,8 @@ synth: $(SYNTH_DIR)/cpe_slice.v
 # RELEASE
 # The hand-off views, the own checks and the run figures are made for release 1.0 by default, for the layout of
 # ECO 1 with RELEASE=1.1, for the second layout of revision 1 with RELEASE=1.2, for speed grade 2 with
-# RELEASE=1.3, which alone reads the grade's constraints, and for derivative L32 with RELEASE=1.4. Release 1.0's
-# files keep their places in the build folder.
+# RELEASE=1.3, which alone reads the grade's constraints, for derivative L32 with RELEASE=1.4, and for its metal-only
+# revision 2 with RELEASE=1.5. Release 1.0's files keep their places in the build folder.
 
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
@@ -77,8 +77,14 @@ else ifeq ($(RELEASE),1.4)
   SIGNOFF_CONFIG = signoff/cpe_slice_l32.toml
   SIGNOFF_NAME = cpe_slice_l32
   REVISION = 1
+else ifeq ($(RELEASE),1.5)
+  LAYOUT_RESULTS = $(BUILD)/l32_eco2/layout/results/asap7/cpe_slice/eco2
+  RELEASE_BUILD = $(BUILD)/release_1_5
+  SIGNOFF_CONFIG = signoff/cpe_slice_l32_eco2.toml
+  SIGNOFF_NAME = cpe_slice_l32_eco2
+  REVISION = 2
 else
-  $(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
+  $(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
 RELEASE_SDC ?= $(ROOT)/constraints/cpe_slice.sdc
 LAYOUT_DEF = $(LAYOUT_RESULTS)/6_final.def
@@ -207,10 +213,13 @@ CHECK_LIBERTY = python3 $(ROOT)/scripts/check_liberty.py
 .PHONY: views check-views check-views-fault
 .NOTINTERMEDIATE: $(VIEWS) $(foreach model,$(VIEWS_MODELS),$(VIEWS_CHECK_DIR)/$(model).points)
 
-# Release 1.4 hands over the list of its spare cells with the views (rule under SPARE CELLS).
+# Release 1.4 hands over the list of its spare cells with the views (rule under SPARE CELLS). Release 1.5 hands over
+# that list with the cells used, its mask list and its interface note (rules under MASK LIST and DERIVATIVE L32
+# REVISION 2 SOURCES).
 SPARE_LIST = $(RELEASE_BUILD)/views/cpe_slice_spare_cells.csv
 
-views: $(LAYOUT_GDS) $(ABSTRACT_LEF) $(VIEWS) $(if $(filter 1.4,$(RELEASE)),$(SPARE_LIST))
+views: $(LAYOUT_GDS) $(ABSTRACT_LEF) $(VIEWS) $(if $(filter 1.4 1.5,$(RELEASE)),$(SPARE_LIST)) \
+	$(if $(filter 1.5,$(RELEASE)),$(BUILD)/release_1_5/views/interface.rst)
 
 $(VIEWS_CHECK_DIR)/%.points: $(VIEWS_DIR)/cpe_slice_%.lib $(ROOT)/scripts/check_liberty.py
 	mkdir -p $(@D)
@@ -238,7 +247,9 @@ ECO_COPIED := rtl model tb tests tools constraints
 # Of the copied tools and constraints, only the simulation scripts and the released SDC are revision-1 sources,
 # so later make includes, hooks and the speed grade's constraints leave the copy and all built on it as it was.
 ECO_SOURCE_FILES = $(sort $(shell find $(addprefix $(ROOT)/,$(ECO_COPIED)) -type f))
-ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(filter-out $(ROOT)/tools/% $(ROOT)/constraints/%,$(ECO_SOURCE_FILES)) \
+# The ECO 2 stage's own test inputs stand in tests/cases too, but are no revision-1 source.
+ECO2_TEST_CASES := $(ROOT)/tests/cases/spare_edits.tcl
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(filter-out $(ROOT)/tools/% $(ROOT)/constraints/% $(ECO2_TEST_CASES),$(ECO_SOURCE_FILES)) \
 	$(ROOT)/tools/simulate.sh $(ROOT)/tools/simulate_netlist.sh $(ROOT)/constraints/cpe_slice.sdc
 ECO_SOURCE_STAMP := $(ECO_DIR)/source.sha256
 
@@ -479,6 +490,106 @@ l32-patch-check-fault:
 		cat $(L32_PATCH_FAULT).log; \
 		test $$status -eq 1 && grep -q '^MISS  rtl/cpe_slice.sv .*SCAN_CHAINS = 8' $(L32_PATCH_FAULT).log
 
+# DERIVATIVE L32 REVISION 2 SOURCES
+# Revision 2 of the derivative (ECO 2), in which a clear of the slip flag also restarts the slip count.
+# derivative/eco2.patch is applied to a copy of the 32-lane sources with the interface note added, where the test
+# vectors are then generated at revision 2.
+
+L32_ECO2_DIR := $(BUILD)/l32_eco2
+L32_ECO2_SRC := $(L32_ECO2_DIR)/src
+L32_ECO2_PATCH := $(ROOT)/derivative/eco2.patch
+L32_ECO2_SOURCE_INPUTS = $(L32_ECO2_PATCH) $(ROOT)/doc/interface.rst
+L32_ECO2_SOURCE_STAMP := $(L32_ECO2_DIR)/source.sha256
+
+.PHONY: l32-eco2-source l32-eco2-short-run l32-eco2-patch-check l32-eco2-patch-check-fault l32-eco2-wrong-models \
+	l32-eco2-wrong-models-fault l32-eco2-interface
+
+l32-eco2-source: $(L32_ECO2_SRC)/applied
+
+$(L32_ECO2_SOURCE_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(L32_ECO2_SOURCE_INPUTS)))
+
+# The copy takes its own link to the derived platform's LEF, for the scan flush.
+$(L32_ECO2_SRC)/applied: $(L32_SRC)/applied $(L32_ECO2_SOURCE_STAMP)
+	rm -rf $(L32_ECO2_SRC)
+	cp -r $(L32_SRC) $(L32_ECO2_SRC)
+	rm -f $(L32_ECO2_SRC)/applied $(L32_ECO2_SRC)/tests/cases/*.hex
+	mkdir -p $(L32_ECO2_SRC)/doc
+	cp $(ROOT)/doc/interface.rst $(L32_ECO2_SRC)/doc/interface.rst
+	ln -sfn $(PLATFORM_DIR)/lef $(L32_ECO2_SRC)/build/platform/asap7_m7/lef
+	patch -p1 --quiet --no-backup-if-mismatch -d $(L32_ECO2_SRC) < $(L32_ECO2_PATCH)
+	python3 $(L32_ECO2_SRC)/tests/gen_cases.py
+	touch $@
+
+# The same packet run as the derivative's short run, which at revision 2 ends with the cases of the clear.
+L32_ECO2_SHORT := $(L32_ECO2_DIR)/short_run
+
+l32-eco2-short-run: $(L32_ECO2_SRC)/applied
+	mkdir -p $(L32_ECO2_SHORT)
+	{ echo +incdir+$(L32_ECO2_SRC)/rtl; ls $(L32_ECO2_SRC)/rtl/*.sv; echo $(L32_ECO2_SRC)/tb/macros/fakeregfile_32x46.sv; \
+		printf '%s\n' $(L32_CELL_MODELS); echo $(L32_ECO2_SRC)/tb/cpe_slice_tb.sv; } > $(L32_ECO2_SHORT)/files.f
+	cd $(L32_ECO2_SRC) && tools/simulate.sh $(L32_ECO2_SHORT)/files.f cpe_slice_tb +test=$(L32_SHORT_TEST) \
+		> $(L32_ECO2_SHORT)/$(L32_SHORT_TEST).log 2>&1; status=$$?; tail -n 3 $(L32_ECO2_SHORT)/$(L32_SHORT_TEST).log; \
+		test $$status -eq 0 && grep -q '^test $(L32_SHORT_TEST): .*, 32 lanes$$' $(L32_ECO2_SHORT)/$(L32_SHORT_TEST).log && \
+		test "$$(tail -n 1 $(L32_ECO2_SHORT)/$(L32_SHORT_TEST).log)" = "BENCH PASS"
+
+# The patch may change the lines of the clear and of ID revision 2, add the model's test of the clear and the new
+# cases, and change the interface note. The fault case sets the revision to 3 in a copy of the patch, and passes only
+# when the check fails on that line.
+L32_ECO2_PATCH_FAULT := $(L32_ECO2_DIR)/patch_fault/eco2_revision3.patch
+
+l32-eco2-patch-check:
+	python3 $(ROOT)/scripts/check_derivative_patch.py --allowed eco2 $(L32_ECO2_PATCH)
+
+l32-eco2-patch-check-fault:
+	mkdir -p $(dir $(L32_ECO2_PATCH_FAULT))
+	sed "s/^+  localparam logic \[7:0\] REVISION = 8'd2;$$/+  localparam logic [7:0] REVISION = 8'd3;/" \
+		$(L32_ECO2_PATCH) > $(L32_ECO2_PATCH_FAULT)
+	! cmp -s $(L32_ECO2_PATCH) $(L32_ECO2_PATCH_FAULT)
+	python3 $(ROOT)/scripts/check_derivative_patch.py --allowed eco2 $(L32_ECO2_PATCH_FAULT) \
+		> $(L32_ECO2_PATCH_FAULT).log; status=$$?; grep '^MISS \|misses$$' $(L32_ECO2_PATCH_FAULT).log; \
+		test $$status -eq 1 && grep -q "^MISS  rtl/cpe_packet.sv .*REVISION = 8'd3" $(L32_ECO2_PATCH_FAULT).log
+
+# Each wrong model is applied to a scratch copy of revision 2, whose generator then writes the packet run from it
+# (its own slot rules fail there, so its exit status is not used). The bench runs the revision-2 RTL against those
+# vectors, and the check traces every mismatch to a case, which holds because the right vectors pass the short run.
+# A model passes only when it fails exactly its cases.
+L32_ECO2_WRONG_DIR := $(L32_ECO2_DIR)/wrong_models
+L32_ECO2_WRONG := revision1 every_write drop_meeting
+L32_ECO2_WRONG_CASES := --model revision1=t-8,t-7,t-6,next-slot,hundreds,repeated,other-bits \
+	--model every_write=other-bits --model drop_meeting=t-7,repeated
+L32_ECO2_WRONG_CHECK = python3 $(ROOT)/scripts/check_wrong_models.py --source $(L32_ECO2_SRC) --run $(L32_SHORT_TEST) \
+	--work $(L32_ECO2_WRONG_DIR)
+
+l32-eco2-wrong-models: l32-eco2-short-run
+	rm -rf $(L32_ECO2_WRONG_DIR)
+	mkdir -p $(L32_ECO2_WRONG_DIR)
+	for model in $(L32_ECO2_WRONG); do \
+		copy=$(L32_ECO2_WRONG_DIR)/$$model; \
+		cp -r $(L32_ECO2_SRC) $$copy || exit 1; \
+		patch -p1 --quiet --no-backup-if-mismatch -d $$copy < $(ROOT)/derivative/eco2_wrong_$$model.patch || exit 1; \
+		python3 $$copy/tests/gen_cases.py $(L32_SHORT_TEST) > $$copy.generator.log 2>&1; \
+		{ echo +incdir+$$copy/rtl; ls $$copy/rtl/*.sv; echo $$copy/tb/macros/fakeregfile_32x46.sv; \
+			printf '%s\n' $(L32_CELL_MODELS); echo $$copy/tb/cpe_slice_tb.sv; } > $$copy.files.f; \
+		(cd $$copy && tools/simulate.sh $$copy.files.f cpe_slice_tb +test=$(L32_SHORT_TEST)) > $$copy.bench.log 2>&1; \
+		echo "$$model: $$(grep -c '^$(L32_SHORT_TEST): .*slot [0-9]' $$copy.generator.log) problems found by the" \
+			"generator, $$(grep '^BENCH ' $$copy.bench.log | tail -n 1)"; \
+	done
+	$(L32_ECO2_WRONG_CHECK) $(L32_ECO2_WRONG_CASES)
+
+# The fault case names a case that the model restarting on every write does not fail, on the runs above.
+l32-eco2-wrong-models-fault: l32-eco2-wrong-models
+	$(L32_ECO2_WRONG_CHECK) --model every_write=other-bits,t-7 > $(L32_ECO2_WRONG_DIR)/fault.log; status=$$?; \
+		cat $(L32_ECO2_WRONG_DIR)/fault.log; \
+		test $$status -eq 1 && grep -q '^MISS  every_write: .*; expected other-bits t-7$$' $(L32_ECO2_WRONG_DIR)/fault.log
+
+# The interface note of revision 2 for the hand-off of release 1.5.
+l32-eco2-interface: $(BUILD)/release_1_5/views/interface.rst
+
+$(BUILD)/release_1_5/views/interface.rst: $(L32_ECO2_SRC)/applied
+	mkdir -p $(@D)
+	cp $(L32_ECO2_SRC)/doc/interface.rst $@
+
 # DERIVATIVE L32 LAYOUT (RELEASE 1.4)
 # The 32-lane copy of revision 1 synthesized with the released script and settings, and laid out on an outline of
 # its own with release 1.2's recipe and spare cells. Its settings and hooks stand in flow/l32/. No file that the
@@ -541,12 +652,116 @@ $(L32_PICTURE): $(L32_GDS)
 		-gui $(ROOT)/flow/picture.tcl < /dev/null
 	convert $(@:.png=_large.png) -filter Box -resize 600x450 -strip -colors 64 $@
 
+# DERIVATIVE L32 REVISION 2 LAYOUT (RELEASE 1.5)
+# Revision 2 is made on release 1.4's routed layout in the metal layers alone, with release 1.4's spare cells. The
+# edits stand in flow/l32_eco2/edits.tcl, one pin move a line. The stage starts from the DEF that l32-layout
+# rebuilds, and stops when its hash differs from the one committed for release 1.4. The changed nets are routed on
+# M2 to M4 in a scratch layout that holds every other net as special wiring, and their routes are spliced into the
+# patched layout, so nothing else moves. The stock flow then extracts it and writes the GDS. Revision 2 is also
+# synthesized whole with the released settings, for sign-off's equivalence check. The rules that run the tools
+# stand in tools/l32_eco2.mk.
+
+L32_ECO2_SYNTH := $(L32_ECO2_DIR)/synth/cpe_slice.v
+L32_ECO2_SYNTH_STAMP := $(L32_ECO2_DIR)/synth_inputs.sha256
+L32_ECO2_STAGES := $(L32_ECO2_DIR)/eco
+L32_ECO2_WORK := $(L32_ECO2_DIR)/layout
+L32_ECO2_RESULTS := $(L32_ECO2_WORK)/results/asap7/cpe_slice/eco2
+L32_ECO2_GDS := $(L32_ECO2_RESULTS)/6_final.gds
+L32_ECO2_START := $(L32_RESULTS)/6_final.def
+L32_ECO2_HASH := $(ROOT)/flow/l32_eco2/start.sha256
+L32_ECO2_STAMP := $(L32_ECO2_DIR)/eco_inputs.sha256
+L32_ECO2_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)
+
+# The straps and the long buses run on M5 to M7, which stay as in release 1.4. New routes take M2 to M4, and M1 at
+# the pins.
+L32_ECO2_HELD := M5 M6 M7 V4 V5 V6
+L32_ECO2_ROUTING := M2-M4
+
+.PHONY: l32-eco2 l32-eco2-synth l32-eco2-registers
+
+$(L32_ECO2_SYNTH_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(SYNTH_SCRIPT) $(ROOT)/constraints/cpe_slice.sdc $(ROOT)/tools/l32_eco2.mk))
+
+$(L32_ECO2_STAMP): FORCE
+	$(call write_stamp,$(call hash_of,$(sort $(wildcard $(ROOT)/flow/l32_eco2/*)) $(ROOT)/scripts/eco_wiring.py \
+		$(ROOT)/tools/l32_eco2.mk))
+
+l32-eco2-synth: $(L32_ECO2_SYNTH)
+
+l32-eco2: $(L32_ECO2_GDS)
+
+$(L32_ECO2_STAGES)/0_start.txt: $(L32_GDS) $(L32_ECO2_HASH)
+	mkdir -p $(@D)
+	sha256sum < $(L32_ECO2_START) | cut -d' ' -f1 > $@.new
+	cmp -s $@.new $(L32_ECO2_HASH) || { echo "eco: $(L32_ECO2_START) is not release 1.4's routed DEF"; \
+		rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(L32_ECO2_STAGES)/2_scratch.def: $(L32_ECO2_STAGES)/1_patched.def
+	python3 $(ROOT)/scripts/eco_wiring.py prepare --patched $< --changes $(L32_ECO2_STAGES)/1_changes.tsv \
+		--lef $(L32_ECO2_LEFS) --held-layers $(L32_ECO2_HELD) --base $(L32_ECO2_STAGES)/2_base.def --scratch $@ \
+		--report $(L32_ECO2_STAGES)/2_prepare.txt
+
+$(L32_ECO2_STAGES)/4_final.def: $(L32_ECO2_STAGES)/3_routed.def
+	python3 $(ROOT)/scripts/eco_wiring.py splice --base $(L32_ECO2_STAGES)/2_base.def --routed $< \
+		--drc $(L32_ECO2_STAGES)/3_route_drc.rpt --output $@
+
+include $(ROOT)/tools/l32_eco2.mk
+
+# Every endpoint behind a cell that an edit touches, timed on release 1.4 and on release 1.5 with each release's
+# sign-off parasitics: setup at SS and hold at FF, against the floors of release 1.4. The fault case reads a copy of
+# the table with one endpoint's hold under its floor, and one with a line that it cannot read.
+ECO2_ENDPOINTS = python3 $(ROOT)/scripts/eco_endpoints.py --min-setup 20.2 --min-hold 7.9
+ECO2_ENDPOINT_FILES = $(foreach release,1_4 1_5,$(ECO2_ENDPOINTS_DIR)/release_$(release)_SS.txt) \
+	$(foreach release,1_4 1_5,$(ECO2_ENDPOINTS_DIR)/release_$(release)_FF.txt)
+
+.PHONY: eco-endpoints eco-endpoints-fault
+
+eco-endpoints: $(ECO2_ENDPOINT_FILES)
+	$(ECO2_ENDPOINTS) --setup $(wordlist 1,2,$^) --hold $(wordlist 3,4,$^) --table $(ECO2_ENDPOINTS_DIR)/table.tsv
+
+eco-endpoints-fault: $(ECO2_ENDPOINT_FILES)
+	mkdir -p $(ECO2_ENDPOINTS_DIR)/fault
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$2 = "5.0" } { print }' $(word 4,$^) > $(ECO2_ENDPOINTS_DIR)/fault/under.txt
+	sed '3s/\t.*/\tnone/' $(word 4,$^) > $(ECO2_ENDPOINTS_DIR)/fault/not_read.txt
+	! $(ECO2_ENDPOINTS) --setup $(wordlist 1,2,$^) --hold $(word 3,$^) $(ECO2_ENDPOINTS_DIR)/fault/under.txt \
+		--table $(ECO2_ENDPOINTS_DIR)/fault/under.tsv > $(ECO2_ENDPOINTS_DIR)/fault/under.log
+	grep -q '^MISS hold of .*: +5.0 ps, under +7.9$$' $(ECO2_ENDPOINTS_DIR)/fault/under.log
+	! $(ECO2_ENDPOINTS) --setup $(wordlist 1,2,$^) --hold $(word 3,$^) $(ECO2_ENDPOINTS_DIR)/fault/not_read.txt \
+		--table $(ECO2_ENDPOINTS_DIR)/fault/not_read.tsv > $(ECO2_ENDPOINTS_DIR)/fault/not_read.log
+	grep -q '^FAIL .*line 3 not read' $(ECO2_ENDPOINTS_DIR)/fault/not_read.log
+	cat $(ECO2_ENDPOINTS_DIR)/fault/under.log | tail -n 2; cat $(ECO2_ENDPOINTS_DIR)/fault/not_read.log
+
+# The routed layout of release 1.5 with the spare cells that the edits use marked, drawn as release 1.4's.
+L32_ECO2_PICTURE := $(L32_ECO2_DIR)/cpe_slice_l32_eco2_routed.png
+L32_ECO2_USED = $(shell sed -n 's/^eco_move_pin \(spare_[^/]*\)\/.*/\1/p' $(ROOT)/flow/l32_eco2/edits.tcl | sort -u)
+
+.PHONY: l32-eco2-picture
+
+# The detail shows the 40 x 30 um of the south-west corner that holds spare group 4 and the slip monitor's count.
+L32_ECO2_DETAIL := $(L32_ECO2_DIR)/cpe_slice_l32_eco2_detail.png
+
+l32-eco2-picture: $(L32_ECO2_PICTURE) $(L32_ECO2_DETAIL)
+
+$(L32_ECO2_PICTURE): $(L32_ECO2_GDS)
+	DEF_FILE=$(L32_ECO2_RESULTS)/6_final.def IMAGE_FILE=$(@:.png=_large.png) IMAGE_WIDTH=2400 \
+		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 MARK_CELLS="$(L32_ECO2_USED)" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/picture.tcl < /dev/null
+	convert $(@:.png=_large.png) -filter Box -resize 600x450 -strip -colors 64 $@
+
+$(L32_ECO2_DETAIL): $(L32_ECO2_GDS)
+	DEF_FILE=$(L32_ECO2_RESULTS)/6_final.def IMAGE_FILE=$(@:.png=_large.png) IMAGE_WIDTH=1600 IMAGE_AREA="0 0 40 30" \
+		PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MASTER=fakeregfile_32x46 MARK_CELLS="$(L32_ECO2_USED)" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/picture.tcl < /dev/null
+	convert $(@:.png=_large.png) -filter Box -resize 600x450 -strip -colors 64 $@
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the target on its own failure.
 
-.PHONY: ci ci-model ci-function ci-lanes ci-four-state ci-flow ci-revision1 ci-l32
+.PHONY: ci ci-model ci-function ci-lanes ci-four-state ci-flow ci-revision1 ci-l32 ci-l32-eco2
 
-ci: ci-model ci-function ci-lanes ci-four-state ci-flow ci-revision1 ci-l32
+ci: ci-model ci-function ci-lanes ci-four-state ci-flow ci-revision1 ci-l32 ci-l32-eco2
 
 ci-model:
 	python3 model/test_model.py
@@ -571,12 +786,21 @@ ci-revision1: eco-source
 	bash $(ECO_SRC)/tests/run_lanes.sh
 	signoff run signoff/cpe_slice_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco1
 
-# The derivative at 32 lanes, from its own copy, and the check of its patch.
+# The derivative at 32 lanes, from its own copy, and the check of its patch. Of the derivative's two revisions CI
+# runs the sign-off bench, coverage and mutants of revision 2 alone, to keep its time near 20 minutes. Sign-off
+# runs them for both.
 ci-l32: l32-patch-check l32-patch-check-fault l32-short-run
 	python3 $(L32_SRC)/model/test_model.py
 	python3 $(L32_SRC)/tests/gen_cases.py --check
 	bash $(L32_SRC)/tests/four_state.sh
-	signoff run signoff/cpe_slice_l32.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_l32
+
+# Revision 2 of the derivative, from its own copy, and the check of its patch.
+ci-l32-eco2: l32-eco2-patch-check l32-eco2-patch-check-fault l32-eco2-short-run
+	python3 $(L32_ECO2_SRC)/model/test_model.py
+	python3 $(L32_ECO2_SRC)/tests/gen_cases.py --check
+	bash $(L32_ECO2_SRC)/tests/four_state.sh
+	signoff run signoff/cpe_slice_l32_eco2.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/ci_function_l32_eco2
 
 # CENSUS
 # Hold buffers, repair cells and the clock tree of a routed layout, from its sign-off parasitics. The rules stand in
@@ -609,6 +833,15 @@ else ifeq ($(RELEASE),1.4)
 	--max clock_pin_slew_worst_tt_ps=60 --min sram_read_hold_ss_ps=40.8
   PORT_ARRIVAL_SS = 243.4
   PORT_ARRIVAL_FF = 146.2
+else ifeq ($(RELEASE),1.5)
+  CENSUS_ODB = $(LAYOUT_RESULTS)/6_final.odb
+  CENSUS_PARASITICS = $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
+  CENSUS_DIR = $(BUILD)/census/release_1_5
+  CENSUS_RENAMES =
+  CENSUS_LIMITS = --min hold_buffers=674 --max hold_buffers=674 --max insertion_mean_ss_ps=260 --max skew_all_ss_ps=50 \
+	--max clock_pin_slew_worst_tt_ps=60 --min sram_read_hold_ss_ps=40.8
+  PORT_ARRIVAL_SS = 243.4
+  PORT_ARRIVAL_FF = 146.2
 endif
 
 include $(ROOT)/tools/census.mk
@@ -627,7 +860,7 @@ include $(ROOT)/tools/speed_census.mk
 
 FIGURE_PATH_SESSIONS := func_SS func_FF shift_SS shift_FF
 
-.PHONY: clock-figures path-classes command-path
+.PHONY: clock-figures path-classes path-classes-fault command-path
 
 clock-figures: $(foreach corner,SS TT FF,$(FIGURES_DIR)/clock_$(corner).txt)
 	python3 $(ROOT)/scripts/clock_figures.py $(addprefix --corner ,$^) --report $(SIGNOFF_RUN)/report.json \
@@ -641,6 +874,13 @@ path-classes: $(foreach session,$(FIGURE_PATH_SESSIONS),$(FIGURES_DIR)/paths_$(s
 	for file in $^; do cat $$file; echo; done > $(FIGURES_DIR)/path_classes.txt
 	cat $(FIGURES_DIR)/path_classes.txt
 
+# Every endpoint must fall in a class. The fault case times the functional mode at SS without the pilot extraction
+# class, and the session must stop on the endpoints that it leaves without one and write no figures.
+path-classes-fault: $(FIGURES_DIR)/paths_fault.log
+	grep '^no class: \|match no class\|^exit status' $<
+	grep -q '^exit status [1-9]' $< && grep -q 'path classes: [0-9]* of [0-9]* endpoints match no class' $< && \
+		test ! -e $(FIGURES_DIR)/paths_fault.txt
+
 # OWN CHECKS
 # Targets that the sign-off command does not measure, on the layout that its configuration names and on the
 # netlist written beside that DEF. Every check runs, and the target fails if any of them misses.
@@ -651,10 +891,12 @@ SIGNOFF_DEF = $(ROOT)/$(call signoff_file,def)
 SIGNOFF_GDS = $(ROOT)/$(call signoff_file,gds)
 SIGNOFF_NETLIST = $(basename $(SIGNOFF_DEF)).v
 OWN_CHECKS := own-gds-layers own-vt own-layout own-scan-flush own-abstract own-abstract-fault own-views own-views-fault \
-	$(if $(filter 1.1 1.2 1.3,$(RELEASE)),own-abstract-release own-abstract-release-fault) \
-	$(if $(filter 1.2 1.3 1.4,$(RELEASE)),census-check census-check-fault) \
-	$(if $(filter 1.3 1.4,$(RELEASE)),own-grade own-grade-fault) \
-	$(if $(filter 1.4,$(RELEASE)),own-spares own-spares-fault)
+	$(if $(filter 1.1 1.2 1.3 1.5,$(RELEASE)),own-abstract-release own-abstract-release-fault) \
+	$(if $(filter 1.2 1.3 1.4 1.5,$(RELEASE)),census-check census-check-fault) \
+	$(if $(filter 1.3 1.4 1.5,$(RELEASE)),own-grade own-grade-fault) \
+	$(if $(filter 1.4,$(RELEASE)),own-spares own-spares-fault) \
+	$(if $(filter 1.5,$(RELEASE)),own-spares spares-used-fault def-layers def-layers-fault mask-list-fault \
+	eco-endpoints eco-endpoints-fault l32-eco2-registers l32-eco2-registers-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -673,11 +915,16 @@ own-vt:
 	python3 $(ROOT)/scripts/check_vt.py $(SIGNOFF_DEF)
 
 # Releases 1.3 and 1.4 have a synthesis of their own, so their starting utilization is checked on their floorplan
-# too. Release 1.4's floorplan is read once its spare cells are in, since its outline counts them.
+# too. Release 1.4's floorplan is read once its spare cells are in, since its outline counts them. Release 1.5 is
+# checked on release 1.4's floorplan, and its netlist is flushed by the scan bench of revision 2's copy.
 ifeq ($(RELEASE),1.4)
   LAYOUT_SETTINGS = $(ROOT)/flow/l32/config.mk
   START_DEF = $(LAYOUT_RESULTS)/3_0_spares.def
   SCAN_FLUSH = $(L32_SRC)/tests/scan_flush.sh
+else ifeq ($(RELEASE),1.5)
+  LAYOUT_SETTINGS = $(ROOT)/flow/l32/config.mk
+  START_DEF = $(L32_RESULTS)/3_0_spares.def
+  SCAN_FLUSH = $(L32_ECO2_SRC)/tests/scan_flush.sh
 else
   LAYOUT_SETTINGS = $(ROOT)/flow/config.mk
   START_DEF = $(if $(filter 1.3,$(RELEASE)),$(LAYOUT_RESULTS)/2_floorplan.def)
@@ -689,8 +936,9 @@ own-layout:
 		$(if $(START_DEF),--floorplan $(START_DEF)) $(SIGNOFF_DEF)
 
 # Release 1.4's netlist is flushed by the scan bench of its 32-lane copy.
-own-scan-flush: $(if $(filter 1.4,$(RELEASE)),$(L32_SRC)/applied)
-	bash $(SCAN_FLUSH) $(SIGNOFF_NETLIST) $(BUILD)/scan_flush/final$(if $(filter 1.4,$(RELEASE)),_l32)
+own-scan-flush: $(if $(filter 1.4,$(RELEASE)),$(L32_SRC)/applied) $(if $(filter 1.5,$(RELEASE)),$(L32_ECO2_SRC)/applied)
+	bash $(SCAN_FLUSH) $(SIGNOFF_NETLIST) \
+		$(BUILD)/scan_flush/final$(if $(filter 1.4,$(RELEASE)),_l32)$(if $(filter 1.5,$(RELEASE)),_l32_eco2)
 
 # The hand-off views against the routed block, and each check once more on a view with a planted fault.
 own-abstract: check-abstract
@@ -698,20 +946,24 @@ own-abstract-fault: check-abstract-fault
 own-views: check-views
 own-views-fault: check-views-fault
 
-# Releases 1.1 and 1.2 keep release 1.0's abstract: the committed LEF is checked against their layout, and the rebuilt
-# one must equal it in every line but the generator's first, which names the DEF it came from. The fault case
-# compares the LEF with the moved pin instead, and passes only when the comparison fails.
+# Releases 1.1 to 1.3 keep release 1.0's abstract, and release 1.5 keeps release 1.4's: the committed LEF is checked
+# against their layout, and the rebuilt one must equal it in every line but the generator's first, which names the
+# DEF it came from. The fault case compares the LEF with the moved pin instead, and passes only when the comparison
+# fails.
 RELEASE_1_0_LEF := $(ROOT)/views/cpe_slice.lef
-same_abstract = diff <(tail -n +2 $(RELEASE_1_0_LEF)) <(tail -n +2 $(1)) > /dev/null
+KEPT_LEF = $(if $(filter 1.5,$(RELEASE)),$(ROOT)/views/release_1_4/cpe_slice.lef,$(RELEASE_1_0_LEF))
+KEPT_DEF = $(if $(filter 1.5,$(RELEASE)),$(L32_RESULTS),$(ROUTE_RESULTS))/6_final.def
+KEPT_NAME = release $(if $(filter 1.5,$(RELEASE)),1.4,1.0)'s
+same_abstract = diff <(tail -n +2 $(KEPT_LEF)) <(tail -n +2 $(1)) > /dev/null
 
 .PHONY: own-abstract-release own-abstract-release-fault
 
 own-abstract-release: $(ABSTRACT_LEF)
-	$(CHECK_ABSTRACT) --lef $(RELEASE_1_0_LEF) --header-def $(ROUTE_RESULTS)/6_final.def
-	$(call same_abstract,$(ABSTRACT_LEF)) && echo "abstract: equal to release 1.0's below the header line"
+	$(CHECK_ABSTRACT) --lef $(KEPT_LEF) --header-def $(KEPT_DEF)
+	$(call same_abstract,$(ABSTRACT_LEF)) && echo "abstract: equal to $(KEPT_NAME) below the header line"
 
 own-abstract-release-fault: check-abstract-fault
-	! $(call same_abstract,$(ABSTRACT_FAULT)) && echo "abstract: the LEF with a moved pin differs from release 1.0's"
+	! $(call same_abstract,$(ABSTRACT_FAULT)) && echo "abstract: the LEF with a moved pin differs from $(KEPT_NAME)"
 
 # SPEED GRADE FIGURES
 # SLVT count, share and leakage at TT from sign-off's power report, and the static drop of each rail from its drop
@@ -749,13 +1001,18 @@ SPARE_FAULT_DIR = $(RELEASE_BUILD)/spares_fault
 
 .PHONY: own-spares own-spares-fault
 
+# Release 1.5's spare cells are checked with the edits that use some of them.
+SPARE_USED = $(if $(filter 1.5,$(RELEASE)),--used $(ROOT)/flow/l32_eco2/edits.tcl)
+
 own-spares:
-	$(SPARE_CELLS) $(SIGNOFF_DEF)
+	$(SPARE_CELLS) $(SIGNOFF_DEF) $(SPARE_USED)
 
 # The list is written from the project's root, so that its first line names the DEF by a path in the checkout.
-$(SPARE_LIST): $(LAYOUT_GDS) $(ROOT)/scripts/spare_cells.py $(ROOT)/flow/l32/config.mk
+$(SPARE_LIST): $(LAYOUT_GDS) $(ROOT)/scripts/spare_cells.py $(ROOT)/flow/l32/config.mk \
+		$(if $(filter 1.5,$(RELEASE)),$(ROOT)/flow/l32_eco2/edits.tcl)
 	mkdir -p $(@D)
-	cd $(ROOT) && $(SPARE_CELLS) $(patsubst $(ROOT)/%,%,$(LAYOUT_DEF)) --list $@ > $(@:.csv=.log) || \
+	cd $(ROOT) && $(SPARE_CELLS) $(patsubst $(ROOT)/%,%,$(LAYOUT_DEF)) \
+		$(if $(filter 1.5,$(RELEASE)),--used flow/l32_eco2/edits.tcl) --list $@ > $(@:.csv=.log) || \
 		{ tail -n 5 $(@:.csv=.log); exit 1; }
 
 own-spares-fault:
@@ -778,13 +1035,118 @@ own-spares-fault:
 		cat $(SPARE_FAULT_DIR)/removed.log; \
 		test $$status -eq 1 && grep -q '^MISS groups: ' $(SPARE_FAULT_DIR)/removed.log
 
+# MASK LIST
+# The metal-only ECO of release 1.5 against release 1.4's routed layout. mask-list compares the two GDS files layer
+# by layer and writes the mask list for the hand-off; def-layers compares each net's wiring by layer, quickly enough
+# to judge every trial. Both fail on a change outside MASK_ALLOWED. spares-used runs the spare-cell check with the
+# ECO's edits. MASK_ECO_DEF, MASK_ECO_GDS and SPARE_EDITS can be set where the ECO's files stand elsewhere.
+# The fault cases add one M2 and one M5 shape to a copy of the GDS and a shape on a layer that the map lacks to
+# another, and move one M5 wire and one M2 wire in copies of the DEF. They pass only when the M5 change and the
+# unmapped layer fail and the M2 change is listed and allowed.
+
+MASK_BASE = $(BUILD)/l32/flow/results/asap7/cpe_slice/base/6_final
+MASK_ECO_DEF ?= $(L32_ECO2_RESULTS)/6_final.def
+MASK_ECO_GDS ?= $(L32_ECO2_RESULTS)/6_final.gds
+MASK_ALLOWED ?= M1 M2 M3 M4 V1 V2 V3
+MASK_LIST_FILE ?= $(BUILD)/release_1_5/views/cpe_slice_mask_list.csv
+MASK_LIST = python3 $(ROOT)/scripts/mask_list.py
+MASK_FAULT_DIR = $(BUILD)/release_1_5/mask_fault
+MASK_PLANT := import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	top = layout.top_cells()[0]; [top.shapes(layout.layer(int(layer), 0)).insert(db.DBox(120, 100, 120.2, 100.2)) \
+	for layer in sys.argv[3:]]; layout.write(sys.argv[2])
+
+.PHONY: mask-list mask-list-fault def-layers def-layers-fault spares-used spares-used-fault
+
+# The layouts are read here and never made: release 1.4's layout rule starts its flow by cleaning the work folder,
+# so neither GDS nor DEF is a prerequisite. The list is written from the project's root, so that its first line
+# names the files by paths in the checkout.
+mask-list:
+	mkdir -p $(dir $(MASK_LIST_FILE))
+	cd $(ROOT) && $(MASK_LIST) gds $(patsubst $(ROOT)/%,%,$(MASK_BASE).gds $(MASK_ECO_GDS)) \
+		--allowed $(MASK_ALLOWED) --list $(MASK_LIST_FILE)
+
+def-layers:
+	$(MASK_LIST) def $(MASK_BASE).def $(MASK_ECO_DEF) --allowed $(MASK_ALLOWED)
+
+ifeq ($(RELEASE),1.5)
+views: mask-list
+endif
+
+mask-list-fault:
+	rm -rf $(MASK_FAULT_DIR)/gds
+	mkdir -p $(MASK_FAULT_DIR)/gds
+	python3 -c '$(MASK_PLANT)' $(MASK_BASE).gds $(MASK_FAULT_DIR)/gds/added.gds 20 50
+	python3 -c '$(MASK_PLANT)' $(MASK_BASE).gds $(MASK_FAULT_DIR)/gds/unmapped.gds 250
+	$(MASK_LIST) gds $(MASK_BASE).gds $(MASK_FAULT_DIR)/gds/added.gds --allowed $(MASK_ALLOWED) \
+		> $(MASK_FAULT_DIR)/gds/added.log; status=$$?; grep -v '^ok ' $(MASK_FAULT_DIR)/gds/added.log; \
+		test $$status -eq 1 && grep -q '^changed M2 .* 1 *0.0400 ' $(MASK_FAULT_DIR)/gds/added.log && \
+		grep -q '^MISS layers changed outside the allowed ones: M5$$' $(MASK_FAULT_DIR)/gds/added.log
+	$(MASK_LIST) gds $(MASK_BASE).gds $(MASK_FAULT_DIR)/gds/unmapped.gds > $(MASK_FAULT_DIR)/gds/unmapped.log; \
+		status=$$?; cat $(MASK_FAULT_DIR)/gds/unmapped.log; \
+		test $$status -eq 2 && grep -q '^FAIL .*layers not in the map: 250/0$$' $(MASK_FAULT_DIR)/gds/unmapped.log
+
+def-layers-fault:
+	rm -rf $(MASK_FAULT_DIR)/def
+	mkdir -p $(MASK_FAULT_DIR)/def
+	perl -pe 's/^(\s*NEW M5 \( 141228 9228 \) \( \* )9372 \)/$${1}9408 )/' $(MASK_BASE).def \
+		> $(MASK_FAULT_DIR)/def/moved_m5.def
+	perl -pe 's/^(\s*NEW M2 \( 152199 1935 \) \( )152253 \* \)/$${1}152289 * )/' $(MASK_BASE).def \
+		> $(MASK_FAULT_DIR)/def/moved_m2.def
+	for fault in moved_m5 moved_m2; do ! cmp -s $(MASK_BASE).def $(MASK_FAULT_DIR)/def/$$fault.def || exit 1; done
+	$(MASK_LIST) def $(MASK_BASE).def $(MASK_FAULT_DIR)/def/moved_m5.def --allowed $(MASK_ALLOWED) \
+		> $(MASK_FAULT_DIR)/def/moved_m5.log; status=$$?; cat $(MASK_FAULT_DIR)/def/moved_m5.log; \
+		test $$status -eq 1 && grep -q '^MISS    M5   1 net changed: _000032_$$' $(MASK_FAULT_DIR)/def/moved_m5.log
+	$(MASK_LIST) def $(MASK_BASE).def $(MASK_FAULT_DIR)/def/moved_m2.def --allowed $(MASK_ALLOWED) \
+		> $(MASK_FAULT_DIR)/def/moved_m2.log; status=$$?; cat $(MASK_FAULT_DIR)/def/moved_m2.log; \
+		test $$status -eq 0 && grep -q '^changed M2   1 net changed: _000001_$$' $(MASK_FAULT_DIR)/def/moved_m2.log
+
+# The spare-cell fault case applies the edits of tests/cases/spare_edits.tcl to a copy of release 1.4's DEF, which
+# must pass, then in copies of that puts one edited input back on its tie, moves an unused spare input onto a logic
+# net and shifts the used cell by one site. It passes only when the check fails on each.
+
+SPARE_EDITS ?= $(ROOT)/flow/l32_eco2/edits.tcl
+SPARE_USE_TEST := $(ROOT)/tests/cases/spare_edits.tcl
+SPARE_USE_DIR = $(BUILD)/release_1_5/spares_used_fault
+
+spares-used:
+	$(SPARE_CELLS) $(MASK_ECO_DEF) --used $(SPARE_EDITS)
+
+spares-used-fault:
+	rm -rf $(SPARE_USE_DIR)
+	mkdir -p $(SPARE_USE_DIR)
+	perl -pe 's/ \( spare_12_nand2_0 [AB] \)//g; s/^(\s*- _028800_) /$$1 ( spare_12_nand2_0 A ) /; \
+		s/^(\s*- _028805_) /$$1 ( spare_12_nand2_0 B ) /; s/ \( _069211_ B \)//; \
+		s/^NETS (\d+) ;/"NETS " . ($$1 + 1) . " ;"/e; \
+		s/^END NETS/    - eco_test_y ( spare_12_nand2_0 Y ) ( _069211_ B ) + USE SIGNAL ;\nEND NETS/' \
+		$(MASK_BASE).def > $(SPARE_USE_DIR)/applied.def
+	perl -pe 's/ \( spare_12_nand2_0 B \)//; s/^(\s*- spare_12_low) /$$1 ( spare_12_nand2_0 B ) /' \
+		$(SPARE_USE_DIR)/applied.def > $(SPARE_USE_DIR)/kept_tie.def
+	perl -pe 's/ \( spare_12_nand2_1 A \)//; s/^(\s*- _028800_) /$$1 ( spare_12_nand2_1 A ) /' \
+		$(SPARE_USE_DIR)/applied.def > $(SPARE_USE_DIR)/untied.def
+	perl -pe 's/^(\s*- spare_12_nand2_0 \S+ \+ FIXED \( )40716 /$${1}40770 /' \
+		$(SPARE_USE_DIR)/applied.def > $(SPARE_USE_DIR)/moved.def
+	! cmp -s $(MASK_BASE).def $(SPARE_USE_DIR)/applied.def
+	for fault in kept_tie untied moved; do ! cmp -s $(SPARE_USE_DIR)/applied.def $(SPARE_USE_DIR)/$$fault.def || exit 1; done
+	$(SPARE_CELLS) $(SPARE_USE_DIR)/applied.def --used $(SPARE_USE_TEST) --list $(SPARE_USE_DIR)/applied.csv \
+		> $(SPARE_USE_DIR)/applied.log; status=$$?; cat $(SPARE_USE_DIR)/applied.log; \
+		test $$status -eq 0 && grep -q '^spare_12_nand2_0,.*,eco_test_y = ~(_028800_ & _028805_)$$' $(SPARE_USE_DIR)/applied.csv
+	$(SPARE_CELLS) $(SPARE_USE_DIR)/kept_tie.def --used $(SPARE_USE_TEST) > $(SPARE_USE_DIR)/kept_tie.log; status=$$?; \
+		grep -v '^PASS ' $(SPARE_USE_DIR)/kept_tie.log; test $$status -eq 1 && \
+		grep -q '^MISS connections: .* spare_12_nand2_0/B on spare_12_low, not _028805_ ' $(SPARE_USE_DIR)/kept_tie.log
+	$(SPARE_CELLS) $(SPARE_USE_DIR)/untied.def --used $(SPARE_USE_TEST) > $(SPARE_USE_DIR)/untied.log; status=$$?; \
+		grep -v '^PASS ' $(SPARE_USE_DIR)/untied.log; test $$status -eq 1 && \
+		grep -q '^MISS ties: .* spare_12_nand2_1/A on _028800_ ' $(SPARE_USE_DIR)/untied.log
+	$(SPARE_CELLS) $(SPARE_USE_DIR)/moved.def --used $(SPARE_USE_TEST) > $(SPARE_USE_DIR)/moved.log; status=$$?; \
+		grep -v '^PASS ' $(SPARE_USE_DIR)/moved.log; test $$status -eq 1 && \
+		grep -q '^MISS place: .* spare_12_nand2_0 NAND2x1_ASAP7_75t_R 40.770 41.310 FS, was ' $(SPARE_USE_DIR)/moved.log
+
 # SIGN-OFF
-# Rebuilds release 1.0 from the checkout, then the ECO of release 1.1 on release 1.0's layout, then release 1.2's
-# layout of revision 1 and release 1.3's layout of speed grade 2. For each, the sign-off command runs on its own
-# configuration, which also proves the committed views equal to the rebuilt ones, then the own checks and the run
-# figures (with the port paths of releases 1.2 and 1.3 at the clock arrivals of the release before). All of them
-# always run, and the target fails if any fails. Misses that stand in signoff/pending leave the verdict open, not
-# failed.
+# Rebuilds release 1.0 from the checkout, then the ECO of release 1.1 on release 1.0's layout, release 1.2's layout of
+# revision 1, release 1.3's layout of speed grade 2, release 1.4's layout of derivative L32 and the metal-only ECO of
+# release 1.5 on it. For each, the sign-off command runs on its own configuration, which also proves the committed
+# views equal to the rebuilt ones, then the own checks and the run figures (with the port paths of releases 1.2 and
+# 1.3 at the clock arrivals of the release before). All of them always run, and the target fails if any fails.
+# Misses that stand in signoff/pending leave the verdict open, not failed.
 
 .PHONY: signoff release-signoff release-picture
 
@@ -798,14 +1160,15 @@ signoff:
 	$(MAKE) --no-print-directory RELEASE=1.2 release-signoff || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.3 release-signoff || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.4 release-signoff || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.5 release-signoff || status=1; \
 	exit $$status
 
 release-signoff: views release-picture
 	@status=0; \
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory clock-figures path-classes command-path || status=1; \
-	$(if $(filter 1.2 1.3 1.4,$(RELEASE)),$(MAKE) --no-print-directory port-arrivals || status=1;) \
+	$(MAKE) --no-print-directory clock-figures path-classes path-classes-fault command-path || status=1; \
+	$(if $(filter 1.2 1.3 1.4 1.5,$(RELEASE)),$(MAKE) --no-print-directory port-arrivals || status=1;) \
 	exit $$status
 
 ifeq ($(RELEASE),1.0)
@@ -816,6 +1179,8 @@ else ifeq ($(RELEASE),1.2)
 release-picture: rec1-picture
 else ifeq ($(RELEASE),1.3)
 release-picture: grade2-picture
-else
+else ifeq ($(RELEASE),1.4)
 release-picture: l32-picture
+else
+release-picture: l32-eco2-picture
 endif

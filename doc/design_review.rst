@@ -362,3 +362,61 @@ were made. Each finding below was checked against the plan, and the plan was fix
        outline is a ``die_area_um2`` goal until it joins the locked limits. Reach is the Manhattan distance from a
        cell's centre to a group's centre, at most 15 um, with 55 groups on this outline.
      - The ``die_area_um2`` goal, the reach figure of ``make own-spares RELEASE=1.4`` and the floorplan check.
+
+ECO 2 (release 1.5)
+-------------------
+
+The plan of release 1.5 (revision 2 of derivative L32, made in the metal layers alone with release 1.4's spare cells)
+was reviewed by reading, against the released interface note, specification, ECO 1 and derivative patches, case
+generator, release 1.4's spare-cell list and run records, before its sources were made. Each finding below was
+checked against the plan, and the plan was fixed. No target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 32 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - ECO2-1
+     - serious
+     - Count at 57, a slip of beat ``t - 7`` and a clear written in slot ``t``: the count must read 1 with bit 5 set.
+       Synthesis merges the counter's reset with its enable on shared nets, so a clear on the reset side alone reads
+       58, a clear on both sides reads 0, and a clear that also gates the slip bit loses beat ``t - 6``. A per-bit
+       gate needs more two-input gates than the spare groups in reach hold.
+     - The mapping was worked out on release 1.4's netlist and written into the specification before the edit
+       script: the clear is folded into run on the shared nets, so bits 1 to 31 go to 0 on the hold and the load
+       side, and bit 0 loads the slip bit of the same cycle. Five gates of spare group 4 suffice. New cases put slips
+       at beats ``t - 8``, ``t - 7`` and ``t - 6`` around a clear.
+     - The cases at the end of ``packets`` and ``make l32-eco2-wrong-models``; sign-off's ``equiv`` (layout against
+       revision 2's synthesis) and ``rtl`` of ``cpe_slice_l32_eco2``, run eco2-whole-1.
+   * - ECO2-2
+     - serious
+     - The generator's own slot rules count every slip since reset, and ``packets`` writes bit 5 before later reads of
+       ``SLIP_COUNT``. The model's ``ID`` test and the generator's claimed reads expect revision 1, so at revision 2
+       the source step fails and nothing after it runs.
+     - ``derivative/eco2.patch`` changes the generator's slot rules for ``SLIP_COUNT`` and bit 5, its ``ID``
+       constant, the model and its ``ID`` test, and ``scripts/check_derivative_patch.py --allowed eco2`` allows
+       those lines.
+     - ``make l32-eco2-source`` (the generator's own checks), the model tests and ``make l32-eco2-patch-check`` with
+       its fault case, in CI.
+   * - ECO2-3
+     - serious
+     - The ``ID`` edit moves a term from ``r2_data[40]`` to ``r2_data[41]``, whose cones carry the tap table's read. A
+       spare NAND2x1 adds about 60 ps at SS before its wire, so a term added at the multiplexer output would eat most
+       of the endpoint's slack with no new cell to mend it.
+     - Every endpoint behind an edit was timed on release 1.4 before the script, and each edit was budgeted against
+       its own endpoint. The term leaves bit 40 by a pin moved to its neighbour's net and enters bit 9 on the AND3 of
+       three register read terms, an early branch, not at the tap table's read.
+     - The budget table of the specification; ``make eco-endpoints RELEASE=1.5`` and its fault case; sign-off's
+       ``slack`` of ``cpe_slice_l32_eco2``.
+   * - ECO2-m
+     - minor
+     - A clear at count 0 and a clear across a reset read the same with or without the change. Release 1.4 recorded
+       no hash of its routed database. CI took 20.5 minutes beside the release run.
+     - Each new case was seen to fail on one wrong model (revision 1's, one that clears on every write, or one that
+       drops the slip that meets the clear). The start DEF's hash is committed in ``flow/l32_eco2/start.sha256``, and
+       the ECO stage stops when its start differs. CI runs the bench, coverage and mutants of revision 2 only.
+     - ``make l32-eco2-wrong-models``; the start check of ``make l32-eco2``; the CI time in the README.

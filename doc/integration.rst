@@ -587,3 +587,37 @@ A metal-only fix picks a group near the logic to be changed, clears the cells' a
 the database, disconnects the inputs it needs from the tie net, connects them and the output to the logic, and
 reroutes the nets it touched. The spare flop keeps its clock, scan enable and chain place, so the chains stay whole.
 Such a fix changes only the cells' connections, so it needs new masks for the metal and via layers alone.
+
+Derivative L32, revision 2 (release 1.5)
+----------------------------------------
+
+Release 1.5 is revision 2 of derivative L32, made on the routed layout of release 1.4 in the metal layers alone. A
+write of ``ERROR_FLAGS`` with bit 5 set now also sets ``SLIP_COUNT`` to 0, and ``ID`` reads ``0xC501_0220``; the
+interface note of revision 2 (``views/release_1_5/interface.rst``) gives the register table and the timing of the
+clear. Ports, latency, every other register and reply, the clocks, modes and constraints are those of release 1.4.
+The figures below come from run eco2-whole-1, and the run release-1.5 repeats them.
+
+What a chip that took release 1.4 takes anew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.5
+   * - Masks
+     - M2, M3, M4, V1, V2 and V3 change (``views/release_1_5/cpe_slice_mask_list.csv``). M1 keeps its shapes as
+       merged polygons, and every base layer, M5, M6, M7, V4, V5 and V6 stay as in release 1.4.
+   * - Timing models
+     - ``views/release_1_5/cpe_slice_{func,shift}_*.lib`` and the standalone SDCs. They differ from release 1.4's
+       only in the last digits of a few load indices, since no port path is touched.
+   * - Spare cells
+     - ``views/release_1_5/cpe_slice_spare_cells.csv``, which names what each used cell now does.
+
+What stays: the abstract (``views/release_1_4/cpe_slice.lef``, proved against the release 1.5 layout and equal to the
+one rebuilt from it below its header line), the pins and straps, the outline, the clock tree and its insertion delay,
+and the power and drop figures of release 1.4 (105.1 mW at TT, 2.61% on VDD and 1.47% on VSS).
+
+The change uses five cells of spare group 4 (``spare_4_oai22``, ``spare_4_inv_0``, ``spare_4_aoi22``,
+``spare_4_nand2_0`` and ``spare_4_inv_1``), so 54 groups are whole and group 4 keeps one NAND2, two NOR2, the buffer
+and its flop for a later fix there. The clear starts at the command registers and ends at the 32 count registers, and
+the ``ID`` term moves from ``r2_data`` bit 40 to bit 41. None of these paths reaches a port.

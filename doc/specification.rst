@@ -501,3 +501,210 @@ record "Derivative L32 layouts":
   clock buffers in one spot made the block's worst VSS drop.
 * Hold is repaired with the HB4 alone, which covers the 40 ps that an input port path needs at FF where the HB3 took
   two cells.
+
+Derivative L32, revision 2
+--------------------------
+
+Release 1.5 (``cpe_slice_l32_eco2``) is revision 2 of derivative L32. It is made as a metal-only ECO (ECO 2) on the
+routed layout of release 1.4, with the spare cells that release 1.4 placed for it. Ports, latency (22 cycles), the
+data path, every other register and reply, and the scan chains stay as in release 1.4.
+
+In revision 1 a write of 1 to bit 5 of ``ERROR_FLAGS`` clears the slip flag, while ``SLIP_COUNT`` keeps counting
+from the last reset. Software that measures slips over a window must then read the count at both ends. Revision 2
+makes the flag and the count describe the same window: the write that clears bit 5 also sets ``SLIP_COUNT`` to 0. After
+such a clear, bit 5 is set exactly when the count is not 0, until the count wraps. A write with bit 5 clear leaves the
+count as it is, and the reply to a write is as in revision 1. ``ID`` reads ``0xC501_0220``.
+
+Clear of the slip count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clear keeps the timing of the clear of the flag. A write in slot ``t`` is executed in cycle ``t + 1`` and sets the
+count to 0 at the end of that cycle. The slip bit of beat ``u`` sits in R8 in cycle ``u + 8`` and adds to the count at
+the end of that cycle, so the slip of beat ``t - 7`` meets the clear. We count it after the clear, as the first slip
+of the new window. The flag's existing rule (a raise wins over a clear in one cycle) then leaves bit 5 set, and the
+count reads 1, so the two still agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Slip of beat (clear in slot ``t``)
+     - ``SLIP_COUNT`` read in slot ``t + 2``, no other slip
+   * - ``t - 8``
+     - 0, counted before the clear and removed by it
+   * - ``t - 7``
+     - 1, counted in the cycle of the clear, after it
+   * - ``t - 6``
+     - 1, counted in the next cycle
+
+A read in slot ``t + 1`` or later returns the new window's count. The interface note gives the full timing and the
+meetings of the clear with slips, reads and a second clear.
+
+The RTL change is small:
+
+* ``cpe_packet`` drives ``slip_clear`` from bit 5 of the flag clear, the decode of an ``ERROR_FLAGS`` write ANDed with
+  its data bit 5 that already clears the flag, and its revision constant becomes 2.
+* ``cpe_slice`` carries ``slip_clear`` to the monitor.
+* In ``cpe_slip_monitor`` the count register loads ``{31'd0, r8_slip}`` on a clear, ahead of the increment. The slip
+  bit in that cycle becomes the new count, so no slip is lost or counted twice.
+
+The clear therefore starts at the command registers (R1) and ends at the 32 count registers, and adds no register.
+
+Sources of revision 2
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 is made from the derivative's copy as the derivative is made from revision 1. ``make l32-eco2-source``
+copies ``build/l32/src`` to ``build/l32_eco2/src``, adds the interface note, applies ``derivative/eco2.patch`` and
+generates the copy's cases. The patch changes:
+
+* the RTL above,
+* the model (the clear and revision 2 in ``ID``), its ``ID`` test, and a new model test of the clear,
+* the generator's ``ID`` constant and its own slot rules, which now count ``SLIP_COUNT`` and bit 5 from the last clear,
+* the ``packets`` run, which ends with the new cases of the clear,
+* the expected ``ID`` of the four-state reset bench,
+* the interface note, with revision 2 added to its register table, its timing of configuration and its order on
+  shared resources.
+
+The new cases join ``packets`` and do not form a run of their own, because the sign-off bench takes at most twelve
+runs and the derivative already has twelve. ``make l32-eco2-patch-check`` holds the patch to the listed code lines
+and the two new functions by name, and allows any change to the interface note. Revision 1's files and the
+derivative's lane patch stay as they are, so ``make l32-source`` gives the same copy as before.
+
+Mapping on release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+We worked the mapping out on release 1.4's routed netlist before the edit script was written. Synthesis with the
+released settings gives revision 2 with 45,313 cells, 146 more than revision 1's first synthesis, and the same 6,994
+registers. A register-by-register equivalence run of the two synthesized netlists finds 31 next states that differ,
+every one of them among the 32 count registers and ``r2_data`` bits 40 and 41 (bits 8 and 9 of ``ID``), and leaves 42
+points undecided within its time budget, so it names the changed registers but proves nothing else. The RTL change
+reaches exactly those 34 registers. Sign-off's ``equiv`` then proves the ECO's layout against revision 2's synthesis.
+
+Reset and enable of the count. The count registers are scan flops without a reset pin, so synthesis folded the
+synchronous reset and the enable into the logic before each D input, on nets that are shared:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Net
+     - Function
+     - Used by
+   * - ``net3372``
+     - run, that is not in reset (a buffer branch of ``rst_q``)
+     - the last gate of bits 0 to 8 but bit 4, and configuration registers and counters of the packet unit
+   * - ``net3393``
+     - reset (an inverting branch of ``rst_q``)
+     - the last gate (an AOI211) of bit 4, flags of the packet unit and the tap table
+   * - ``net3369``
+     - run
+     - the load enable's AND2, the other counters and the delay line
+   * - ``_028074_``
+     - load enable, slip and run (AND2x4)
+     - bit 0 and every gate of bits 9 to 31 on the increment side
+   * - ``_028073_``
+     - hold enable, no slip and run (AND2x2)
+     - every gate of bits 9 to 31 on the hold side
+
+A clear on the reset side alone, or on the load side alone, leaves the other term of a bit alive, so it has to reach
+both. The clear is therefore folded into run. A gated run, ``slip_run = run and not clear``, replaces run on the last
+gates of bits 1 to 8, on the hold enable's AND2 and on the load enable's AND2, and its complement ``slip_reset``
+replaces the reset on bit 4. On a clear every term of bits 1 to 31 then goes to 0, on the hold side and on the load
+side. Bit 0 must load the slip bit of the same cycle instead: its first product (q0, run, no slip) takes ``slip_run``,
+and its second product (not q0, slip and run) becomes ``count0_load`` and slip, where ``count0_load`` is run and not
+(q0 and ``slip_run``). Without a clear this is q0 XOR slip, and with one it is the slip bit.
+
+``ID``. Bit 8 of ``ID`` (``r2_data[40]``) carries the term of address 0 as the input ``_023246_``, not (address is 0),
+of one AND4 in its read multiplexer. That input moves to the net of its neighbour, so the AND4 becomes an AND3 of the
+other read terms. Bit 9 (``r2_data[41]``) takes the term on an early branch of its read multiplexer, the AND3 of three
+register read terms, whose input ``_027181_`` moves to ``_027181_`` AND not (address is 0), made by a spare NAND2 and
+a spare inverter. The tap table's read, the deepest source of the multiplexer, is not touched.
+
+Spare gates. Group 4 (at 12.9 to 16.0 um, 14.3 um) lies within 10 um of the slip monitor's low bits and of the command
+decode, so every gate of the change comes from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Spare cell
+     - Function
+     - Reach
+   * - ``spare_4_oai22``
+     - ``slip_reset`` = not ((not write of ``ERROR_FLAGS`` or not data bit 5) and run)
+     - 3.8 um to the write decode, 10.9 um to ``r1_data[37]``, 5.3 um to its loads
+   * - ``spare_4_inv_0``
+     - ``slip_run`` = not ``slip_reset``
+     - 15.7 um to its farthest load (the hold enable's AND2)
+   * - ``spare_4_aoi22``
+     - ``count0_load`` = not ((q0 and ``slip_run``) or reset)
+     - 10.1 um to bit 0's AO32
+   * - ``spare_4_nand2_0``
+     - not (read term and not (address is 0)) of ``ID`` bit 9
+     - 8.0 um to the read term, 1.5 um to its load
+   * - ``spare_4_inv_1``
+     - the gated read term of ``ID`` bit 9
+     - 6.2 um to the AND3 of bit 9
+
+The reset of ``count0_load`` comes from ``net3392``, a reset buffer 8 um away that runs on M1 to M4 only. The
+second spare group (group 8, about 16 um away) is not needed.
+
+Budgets. Each edit is measured against the slack of its own endpoint at release 1.4 (sign-off parasitics, setup at
+SS and hold at FF), before the script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - Edit (pin moved)
+     - Endpoints behind it
+     - Slack at the pin, SS
+     - Worst endpoint, SS
+     - Worst endpoint, FF
+   * - ``slip_run`` on the last gates of bits 1 to 8 (in place of run)
+     - count bits 1 to 8
+     - +457.6 ps or more
+     - +361.4 ps (bit 8)
+     - +42.2 ps (bit 3)
+   * - ``slip_reset`` on bit 4's AOI211 (in place of the reset)
+     - count bit 4
+     - +495.0 ps
+     - +466.2 ps
+     - +43.7 ps
+   * - ``slip_run`` on the hold enable's AND2
+     - count bits 9 to 31
+     - +306.3 ps
+     - +92.6 ps (bit 31)
+     - +40.5 ps (bit 31)
+   * - ``slip_run`` on the load enable's AND2
+     - count bits 0 and 9 to 31
+     - +511.9 ps
+     - +92.6 ps (bit 31)
+     - +39.6 ps (bit 0)
+   * - bit 0: ``slip_run``, ``count0_load`` and slip on its AO32
+     - count bit 0
+     - +461.8 ps
+     - +461.8 ps
+     - +39.6 ps
+   * - ``ID`` bit 8: the AND4 input moved to its neighbour's net
+     - ``r2_data[40]``
+     - +392.2 ps
+     - +183.2 ps
+     - +50.1 ps
+   * - ``ID`` bit 9: the gated read term on the AND3
+     - ``r2_data[41]``
+     - +285.9 ps
+     - +165.5 ps
+     - +51.4 ps
+
+The clear's new path runs from the write decode (``_027655_`` at 672 ps at SS) through ``spare_4_oai22`` and
+``spare_4_inv_0`` with eleven loads, which we estimated at about 150 ps with its wire, so ``slip_run`` reaches the
+hold enable's AND2 at about 820 ps, where the old run net arrived at 602 ps with +306 ps of slack. Each edit's budget
+is its pin's slack less the setup floor of +20.2 ps, so the tightest is the hold enable's, 286 ps of added delay against
+about 220 ps used. The worst endpoint of the count, bit 31 at +92.6 ps, is set by the carry chain from the slip bit,
+which the change does not touch. The two spare gates of ``ID`` bit 9 add about 90 ps to a branch with +285.9 ps, while
+its endpoint's worst path, through the tap table's read, stays as it was. On the hold side the new paths start at
+the write decode (247 ps at FF) or at run (269 ps) and pass one or two more gates, so we expected no hold slack of
+these endpoints to fall below release 1.4's +39.6 ps. Nets that gain or lose a pin change the load of their other
+endpoints a little, which sign-off's slack check covers for the whole block. The endpoints timed again on the ECO's
+layout are in the record of release 1.5.

@@ -428,3 +428,167 @@ compiled the scan bench against the 384-bit ports and reported all 16 chains mis
 On the routed netlist of release 1.4 (run l32-5, and again in run release-1.4) the flush passed: 16 chains of 440
 or 441 flops, the 55 spare flops among them, every one shifted through. Sign-off's gate-level simulation of the same
 netlist passed 24 of 24 items.
+
+Derivative L32, revision 2
+--------------------------
+
+Revision 2 (release 1.5) clears ``SLIP_COUNT`` with bit 5 of ``ERROR_FLAGS``. Its model, generator, benches and
+vectors are the derivative's, changed by ``derivative/eco2.patch`` and run from the copy in ``build/l32_eco2/src``.
+
+Model and vectors
+~~~~~~~~~~~~~~~~~
+
+The model's own tests pass 20 of 20. The ``ID`` test expects revision 2 at every lane count, and a new test places
+slips of beats t - 8, t - 7 and t - 6 around a clear in slot t. It reads 0, 1 and 0 in slot t + 1, 0, 1 and 1 in
+slot t + 2, bit 5 clear, set and set, and then a count that a write of ``0xFFFFFFDF`` leaves alone.
+
+The generator's slot rules now count ``SLIP_COUNT`` and bit 5 from the last clear of bit 5. Its check passes for all
+fourteen runs. Against the derivative's vectors, ``packets`` changes in 3 ``ID`` replies and in 37 ``SLIP_COUNT``
+replies that follow a clear, and ends with the new cases (2,177 cycles against 1,621). The lane runs change in their
+one ``ID`` reply, and every other run is unchanged.
+
+New cases
+~~~~~~~~~
+
+The cases come at the end of ``packets``, after every released part of it, so the released stimulus stays as it was.
+``SLIP_LIMIT`` holds its reset value, and every slip is a steered beat with an increment near 1100. Each read carries its
+case's name in its expectation. Every clear but the first of ``repeated``, which opens its windows, meets a count
+that is not 0, because a clear at a count of 0 reads the same with or without the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Case
+     - Stimulus (clear written in slot t)
+     - Reads
+   * - ``t-8``, ``t-7``, ``t-6``
+     - two slips and eight steady beats, then a slip of beat t - 8, t - 7 or t - 6 and steady beats up to the clear
+     - ``SLIP_COUNT`` in slot t + 2 reads 0, 1 and 1, and bit 5 in slot t + 3 is clear, set and set
+   * - ``next-slot``
+     - a slip, eight steady beats, the clear
+     - ``SLIP_COUNT`` in slot t + 1 reads 0, and bit 5 is clear
+   * - ``hundreds``
+     - 400 slips, eight steady beats, the clear
+     - 400 before the clear, 0 in slot t + 2
+   * - ``repeated``
+     - three clears, each followed by 3, 1 and 2 slips, then clears in slots t and t + 1 that meet slips of beats t - 7
+       and t - 6
+     - 3, 1 and 2 in their windows, then 1 in slot t + 2 with bit 5 set
+   * - ``other-bits``
+     - a clear, a slip and eight steady beats, then a slip of beat t - 7 and a write of ``0xFFFFFFDF`` in slot t
+     - 2 in slots t + 1 and t + 2, bit 5 set
+
+Wrong models
+~~~~~~~~~~~~
+
+Each case is seen to fail on a wrong model. ``make l32-eco2-wrong-models`` applies each of three committed faults
+(``derivative/eco2_wrong_*.patch``) to a scratch copy of revision 2, writes ``packets`` with the generator of that
+copy, and runs the bench of the revision-2 RTL on it. The right model's vectors pass, so every reply that the wrong
+model expects otherwise is one mismatch. ``scripts/check_wrong_models.py`` holds the bench's mismatch count to the
+number of replies that differ and traces each reply to its case. The target passes only when each model fails
+exactly the cases below, and ``make l32-eco2-wrong-models-fault`` shows that the check fails when a model is said to
+fail a case that it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Wrong model
+     - Bench
+     - Cases that fail
+   * - revision 1 (no clear of the count, ``ID`` revision 1)
+     - 52 mismatches
+     - all seven, and 40 released replies (3 ``ID``, 37 ``SLIP_COUNT``)
+   * - restart on every write of ``ERROR_FLAGS``
+     - 2 mismatches
+     - ``other-bits`` alone
+   * - drop the slip that meets the clear
+     - 2 mismatches
+     - ``t-7`` and ``repeated`` alone
+
+The table is the output of ``make l32-eco2-wrong-models`` on the copy built from the committed patch. The bench shows
+the mismatches in cycles 2130 and 2131 for the second model (the ``other-bits`` reads of slots 2108 and 2109) and in
+cycles 1619 and 2110 for the third (the reads of ``t-7`` in slot 1597 and of ``repeated`` in slot 2088).
+
+The last two models fail no released reply of ``packets``, so without the new cases the bench would pass them. The
+generator's own checks also reject each wrong model, with 62, 4 and 4 problems from its slot rules and its labelled
+reads.
+
+We also planted five faults in the revision-2 RTL, one at a time in a scratch copy, and ran ``packets``. Each failed
+on the cases of its kind. The faulty copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Fault in the RTL
+     - Cases that fail
+   * - the clear ignored
+     - all, 49 mismatches
+   * - the clear taken from every ``ERROR_FLAGS`` write
+     - ``other-bits``
+   * - the count loads 0 on a clear
+     - ``t-7``, ``repeated``
+   * - the count loads 0 on a clear without a slip and adds the slip to the old count otherwise
+     - ``t-7``, ``repeated``
+   * - the clear also resets the slip bit
+     - ``t-6``, ``repeated``, and one released read of bit 5
+
+The fourth and fifth faults are the clear on the reset side alone and the clear on a branch that also reaches
+``r8_slip``, in the RTL's terms.
+
+Checks and CI
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Result at revision 2
+     - Command
+   * - model tests
+     - 20 of 20, ``ID`` 0xC5010220
+     - ``python3 build/l32_eco2/src/model/test_model.py``
+   * - generator check
+     - 14 of 14 runs current, every claim met
+     - ``python3 build/l32_eco2/src/tests/gen_cases.py --check``
+   * - short run
+     - BENCH PASS, ``packets``, 2,177 cycles
+     - ``make l32-eco2-short-run``
+   * - four-state reset test
+     - BENCH PASS, seed 1
+     - ``bash build/l32_eco2/src/tests/four_state.sh``
+   * - bench runs
+     - 12 of 12, ``bench_lanes`` 32, ``bench_symbols_per_cycle`` 32, latency 22 cycles
+     - ``signoff run signoff/cpe_slice_l32_eco2.toml --only lock,design,bench,coverage,mutants``
+   * - coverage
+     - 491 of 491 lines, 186 of 186 branches
+     - the same run
+   * - mutants
+     - 30 of 30, and 20 of 20 in control logic
+     - the same run
+   * - patch check
+     - 44 changes, 0 misses. The fault case (revision 3 in ``cpe_packet``) fails on that line.
+     - ``make l32-eco2-patch-check l32-eco2-patch-check-fault``
+   * - wrong models
+     - 3 of 3 fail exactly their cases, 7 of 7 cases fail on a wrong model
+     - ``make l32-eco2-wrong-models l32-eco2-wrong-models-fault``
+
+Two more draws of mutants (``--seed 2`` and ``--seed 3``) caught 30 of 30 and 29 of 30, with 20 of 20 in control
+logic both times. The second draw put a mutant on the count's path through the clear (bit 8 stuck at 0), which only
+the ``hundreds`` case reaches. The survivor of the third draw holds the clock multiplexer in functional mode, which no
+functional run can show. It lies outside the change and is left as it is.
+
+``make ci-l32-eco2`` runs the patch check and its fault case, the short run, the model tests, the generator's check,
+the four-state test and the sign-off checks above. ``make ci-l32`` no longer runs the sign-off checks of revision 1,
+which share all of their logic with revision 2 but the clear. On four cores the new target took 4 min 3 s with the
+copy built, and building the copy takes about 12 s more. Run one after the other on four cores, the sign-off checks
+of revision 2 took 4 min 39 s and those of revision 1 that ``ci-l32`` no longer runs 3 min 35 s, so CI grows by about
+1.5 minutes on four cores. With every core the sign-off checks of revision 2 took 1 min 42 s. A whole CI run was not
+timed.
+
+Not run here: gate-level simulation, equivalence and the scan flush of revision 2, which need its layout, and the
+lane runs at 30 and 36 lanes on the revision-2 RTL, since revision 2 exists only at 32 lanes. The four-state test
+checks the new ``ID`` but not the clear, whose effect on a count of random slips it cannot predict.

@@ -36,8 +36,11 @@ if {[info exists ::env(MARK_CELLS)]} {
   }
 }
 
-# Offscreen the view has no size of its own, so the die is given as the area.
+# Offscreen the view has no size of its own, so the die is given as the area, or IMAGE_AREA (um) for a detail.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area $::env(IMAGE_AREA)
+}
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
 exit

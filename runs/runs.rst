@@ -584,3 +584,37 @@ paths rest on the macro's typical view.
      - 0 (DRC and router)
      - 7,227 (cells, sign-off's count)
      - release_1_4
+   * - eco2-1
+     - ``3762bbb`` with ``eco/rtl.patch``, ``derivative/l32.patch`` and ``derivative/eco2.patch``
+     - 32
+     - ECO 2 edits on release 1.4's routed DEF; the cut-back of changed nets stopped at an M5 patch
+     - not timed
+     - not timed
+     - not timed
+     - none (no global route)
+     - not read
+     - 7,227 (no cell changed)
+     - l32_eco2
+   * - eco2-2
+     - as eco2-1
+     - 32
+     - cut-back from the removed pin, scratch routing of 14 nets on M2 to M4
+     - not timed
+     - not timed
+     - not timed
+     - 0 (14 nets)
+     - 3 (router, scratch layout)
+     - 7,227 (no cell changed)
+     - l32_eco2
+   * - eco2-3
+     - as eco2-1
+     - 32
+     - stubs kept for the minimum area; splice, extraction and GDS; sign-off's logic, timing and layout groups
+       (eco2-trial-1, frozen failed on its except list)
+     - +33.5
+     - 0
+     - +11.9
+     - 0 (14 nets)
+     - 2 at the branch joint (router, scratch layout)
+     - 7,227
+     - l32_eco2

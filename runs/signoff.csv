@@ -63,6 +63,22 @@ cpe_slice_l32,setup_slack_ns,0.033517
 cpe_slice_l32,synth_cells,45159
 cpe_slice_l32,timed_endpoints,30074
 cpe_slice_l32,wire_length_um,277496
+cpe_slice_l32_eco2,beats_per_cycle,1
+cpe_slice_l32_eco2,bench_lanes,32
+cpe_slice_l32_eco2,bench_latency_cycles,22
+cpe_slice_l32_eco2,bench_symbols_per_cycle,32
+cpe_slice_l32_eco2,cell_area_um2,7227.39
+cpe_slice_l32_eco2,core_area_um2,19530.2
+cpe_slice_l32_eco2,die_area_um2,20144.9
+cpe_slice_l32_eco2,excepted_endpoints,0
+cpe_slice_l32_eco2,exceptions,2
+cpe_slice_l32_eco2,hold_slack_ns,0.011924
+cpe_slice_l32_eco2,period_ns,0.941
+cpe_slice_l32_eco2,power_mw,105.138
+cpe_slice_l32_eco2,setup_slack_ns,0.033517
+cpe_slice_l32_eco2,synth_cells,45305
+cpe_slice_l32_eco2,timed_endpoints,30074
+cpe_slice_l32_eco2,wire_length_um,277560
 cpe_slice_rec1,beats_per_cycle,1
 cpe_slice_rec1,bench_lanes,36
 cpe_slice_rec1,bench_latency_cycles,22

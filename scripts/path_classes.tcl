@@ -81,8 +81,8 @@ if {$mode eq "func"} {
 # The slip monitor is in the layout from revision 1 on, which PATH_CLASSES_REVISION gives (0 by default), and
 # there every one of its patterns must match.
 set revision [expr {[info exists ::env(PATH_CLASSES_REVISION)] ? $::env(PATH_CLASSES_REVISION) : 0}]
-if {$revision ni {0 1}} {
-  error "path classes: PATH_CLASSES_REVISION is $revision, not 0 or 1"
+if {$revision ni {0 1 2}} {
+  error "path classes: PATH_CLASSES_REVISION is $revision, not 0, 1 or 2"
 }
 if {$mode eq "func"} {
   set command_starts [get_cells -quiet u_input_stage.r1_*]
@@ -99,12 +99,12 @@ if {$mode eq "func"} {
 
   # Every pin of the monitor off the clock network, for paths into and out of it, and the data pins of the two
   # packet registers that it adds.
-  if {$revision == 1} {
+  if {$revision >= 1} {
     set slip_pins {}
     foreach pattern {u_slip_monitor.* u_packet.cfg_slip_limit* u_packet.error_flags[5]*} {
       set cells [get_cells -quiet $pattern]
       if {[llength $cells] == 0} {
-        error "path classes: no cell $pattern in a revision 1 layout"
+        error "path classes: no cell $pattern in a revision $revision layout"
       }
       if {$pattern eq "u_slip_monitor.*"} {
         foreach pin [get_pins -of_objects $cells] {
@@ -120,16 +120,86 @@ if {$mode eq "func"} {
   }
 }
 
-proc kept {end kind} {
+# UNIT CLASSES
+# The classes above keep the rules of the earlier run records. Those below take the other endpoints by their unit,
+# and the fan-out of the registered reset and the data inputs of the rotators by their start.
+
+proc cells_of {patterns} {
+  set cells {}
+  foreach pattern $patterns {
+    set found [get_cells -quiet $pattern]
+    if {[llength $found] == 0} {
+      error "path classes: no cell $pattern in the layout"
+    }
+    lappend cells {*}$found
+  }
+  return $cells
+}
+
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+if {[llength $gates] == 0} {
+  error "path classes: no clock gate in the layout"
+}
+set recorded [expr {[llength $classes] / 3}]
+if {$mode eq "func"} {
+  set strobes {}
+  foreach cell [cells_of u_phase_path.*] {
+    if {[regexp {^u_phase_path\.[^.]+$} [get_full_name $cell]]} {
+      lappend strobes $cell
+    }
+  }
+  set rotators [cells_of g_lane*.u_rotator.*]
+  lappend classes \
+    "clock gate enables" [list -to $gates] data \
+    "registered reset" [list -from [cells_of u_input_stage.rst_q*]] data \
+    "pilot extraction" [list -to [cells_of {u_phase_path.u_prbs.* u_phase_path.u_angle_a.* u_phase_path.u_angle_b.*}]] \
+      data \
+    "phase path strobes" [list -to $strobes] data \
+    "unwrap increments" [list -to [cells_of u_phase_path.u_unwrap.*]] data \
+    "window and lookahead" [list -to [cells_of {u_phase_path.u_window.* u_phase_path.u_lookahead.*}]] data \
+    "variance stages" [list -to [cells_of u_phase_path.u_variance.*]] data \
+    "tap table" [list -to [cells_of u_phase_path.u_coef_table.*]] data \
+    "Wiener smoother" [list -to [cells_of u_phase_path.u_smoother.*]] data \
+    "packet unit" [list -to [cells_of u_packet.*]] data \
+    "delay line" [list -to [cells_of u_delay_line.*]] data \
+    "delay line to the rotators" [list -from [cells_of u_delay_line.*] -to $rotators] data \
+    "rotator sums" [list -to $rotators] data \
+    "output stage" [list -to [cells_of u_output_stage.*]] data
+} else {
+  lappend classes \
+    "scan inputs" [list -from [get_ports scan_in*]] all \
+    "clock gate enables" [list -to $gates] data
+}
+
+# A class named in PATH_CLASSES_DROP is left out, so that its endpoints have none. Only the fault case of the
+# make target sets it.
+if {[info exists ::env(PATH_CLASSES_DROP)]} {
+  set index [lsearch -exact [lmap {name options kind} $classes {set name}] $::env(PATH_CLASSES_DROP)]
+  if {$index < 0} {
+    error "path classes: no class $::env(PATH_CLASSES_DROP) to drop"
+  }
+  set classes [lreplace $classes [expr {3 * $index}] [expr {3 * $index + 2}]]
+  if {$index < $recorded} {
+    incr recorded -1
+  }
+}
+
+proc path_kinds {end} {
   set start [get_property $end startpoint]
   set endpoint [get_property $end endpoint]
   set through [expr {[get_property $start is_port] && [get_property $endpoint is_port]}]
   set scan [expr {![get_property $endpoint is_port] && [get_property $endpoint name] eq "SI"}]
-  switch $kind {
-    all {return 1}
-    data {return [expr {!$through && !$scan}]}
-    through {return $through}
+  set kinds all
+  if {$through} {
+    lappend kinds through
+  } elseif {!$scan} {
+    lappend kinds data
   }
+  return $kinds
+}
+
+proc kept {end kind} {
+  expr {$kind in [path_kinds $end]}
 }
 
 # Slack as sign-off counts it. Sign-off times an output delay from the reference pin's arrival on the same side
@@ -327,6 +397,7 @@ if {![file isfile $table]} {
   error "path classes: $table is missing"
 }
 set signoff_ends {}
+set signoff_starts {}
 set channel [open $table]
 while {[gets $channel line] >= 0} {
   set fields [split $line \t]
@@ -335,6 +406,7 @@ while {[gets $channel line] >= 0} {
     set slack [expr {1000.0 * [lindex $fields 4]}]
     if {![dict exists $signoff_ends $endpoint] || $slack < [dict get $signoff_ends $endpoint]} {
       dict set signoff_ends $endpoint $slack
+      dict set signoff_starts $endpoint [lindex $fields 6]
     }
   }
 }
@@ -343,41 +415,185 @@ if {[dict size $signoff_ends] == 0} {
   error "path classes: $table holds no $side slack"
 }
 
+# ENDPOINTS BY CLASS
+# Every endpoint takes the class of the first rule that its own worst path matches. The port classes are tried
+# first, so that an output port never goes to the unit whose register drives it, and the rest in the order of the
+# list. A cell in a rule stands for its pins, as in find_timing_paths. Sign-off must time the same endpoints.
+
+proc names_of {objects} {
+  set names {}
+  foreach object $objects {
+    dict set names [get_full_name $object] 1
+  }
+  return $names
+}
+
+proc any_in {names set} {
+  foreach name $names {
+    if {[dict exists $set $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_names {pin} {
+  if {[get_property $pin is_port]} {
+    return [list [get_full_name $pin]]
+  }
+  list [get_full_name $pin] [get_full_name [get_property $pin instance]]
+}
+
+set port_classes {}
+foreach {name options kind} $ports {
+  lappend port_classes $name
+}
+set rules {}
+set later {}
+foreach {name options kind} $classes {
+  set rule [dict create name $name kind $kind]
+  foreach {option objects} $options {
+    dict set rule [string range $option 1 end] [names_of $objects]
+  }
+  if {$name in $port_classes} {
+    lappend rules $rule
+  } else {
+    lappend later $rule
+  }
+}
+lappend rules {*}$later
+
+proc class_of {end rules} {
+  set kinds [path_kinds $end]
+  set from [pin_names [get_property $end startpoint]]
+  set to [pin_names [get_property $end endpoint]]
+  set through {}
+  foreach rule $rules {
+    if {[dict get $rule kind] ni $kinds} {
+      continue
+    }
+    if {[dict exists $rule from] && ![any_in $from [dict get $rule from]]} {
+      continue
+    }
+    if {[dict exists $rule to] && ![any_in $to [dict get $rule to]]} {
+      continue
+    }
+    if {[dict exists $rule through]} {
+      if {[llength $through] == 0} {
+        foreach point [get_property $end points] {
+          lappend through [get_full_name [get_property $point pin]]
+        }
+      }
+      if {![any_in $through [dict get $rule through]]} {
+        continue
+      }
+    }
+    return [dict get $rule name]
+  }
+  return ""
+}
+
+# The worst path of every endpoint, with a group count that no group fills
+set count 20000
+while 1 {
+  set every [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1]
+  set sizes {}
+  foreach end $every {
+    dict incr sizes [$end path_group_name]
+  }
+  if {[tcl::mathfunc::max 0 {*}[dict values $sizes]] < $count} {
+    break
+  }
+  set count [expr {$count * 4}]
+}
+
+set held {}
+set class_at {}
+set unclassed {}
+foreach end $every {
+  set endpoint [get_full_name [get_property $end endpoint]]
+  set class [class_of $end $rules]
+  if {$class eq ""} {
+    lappend unclassed "$endpoint from [get_full_name [get_property $end startpoint]]"
+    continue
+  }
+  dict set class_at $endpoint $class
+  dict lappend held $class [list [signoff_slack $end] $end]
+}
+if {[llength $unclassed] > 0} {
+  foreach entry [lrange $unclassed 0 9] {
+    puts "no class: $entry"
+  }
+  error "path classes: [llength $unclassed] of [llength $every] endpoints match no class, among them\
+    [lindex $unclassed 0]"
+}
+foreach endpoint [dict keys $signoff_ends] {
+  if {![dict exists $class_at $endpoint]} {
+    error "path classes: sign-off times $endpoint, which the layout tool does not"
+  }
+}
+if {[dict size $class_at] != [dict size $signoff_ends]} {
+  error "path classes: the layout tool times [dict size $class_at] endpoints and sign-off [dict size $signoff_ends]"
+}
+
 # REPORT
+
+# A recorded class is still headed by the worst path that its rule matches, as in the earlier records, even where
+# another path into that endpoint is worse and gives the endpoint to another class. A unit class is headed by the
+# worst of the endpoints that it holds.
 
 set channel [open $::env(FIGURES_FILE) w]
 puts $channel "[string toupper $mode] MODE, $check at $corner"
+set index 0
 foreach {name options kind} $classes {
-  set ends [class_ends $options $side $kind]
+  if {$index == $recorded && $mode eq "func" && $revision == 0} {
+    puts $channel ""
+    puts $channel "slip monitor: skipped, the layout is of revision 0"
+  }
+  set holds [expr {[dict exists $held $name] ? [llength [dict get $held $name]] : 0}]
+  if {$index < $recorded} {
+    set ends [class_ends $options $side $kind]
+    if {[llength $ends] == 0} {
+      error "path classes: no $check path in class $name"
+    }
+  } elseif {$holds > 0} {
+    set ends [lrange [lsort -real -index 0 [dict get $held $name]] 0 2]
+  } else {
+    set ends {}
+  }
+  incr index
+  puts $channel ""
   if {[llength $ends] == 0} {
-    error "path classes: no $check path in class $name"
+    puts $channel "$name: no endpoint"
+    continue
   }
   set worst [lindex $ends 0 1]
-  puts $channel ""
-  puts $channel [format "%s: worst %s slack %+.1f ps" $name $check [lindex $ends 0 0]]
+  puts $channel [format "%s: worst %s slack %+.1f ps, %d endpoint%s" $name $check [lindex $ends 0 0] $holds \
+    [expr {$holds == 1 ? "" : "s"}]]
   foreach entry $ends {
     lassign $entry slack end
     set endpoint [get_full_name [get_property $end endpoint]]
     if {![dict exists $signoff_ends $endpoint]} {
       error "path classes: sign-off gives no $check slack at $endpoint"
     }
-    puts $channel [format "  endpoint %+.1f ps (sign-off %+.1f ps) %s" $slack [dict get $signoff_ends $endpoint] \
-      $endpoint]
+    set holder [dict get $class_at $endpoint]
+    puts $channel [format "  endpoint %+.1f ps (sign-off %+.1f ps) %s%s" $slack [dict get $signoff_ends $endpoint] \
+      $endpoint [expr {$holder eq $name ? "" : ", held by $holder"}]]
   }
   foreach line [summarize $worst $check $side] {
     puts $channel "  $line"
   }
 }
 
-if {$mode eq "func" && $revision == 0} {
-  puts $channel ""
-  puts $channel "slip monitor: skipped, the layout is of revision 0"
-}
+puts $channel ""
+puts $channel "endpoints: [dict size $class_at], as many as sign-off times, each in exactly one class and none\
+  unclassed"
 
 # SIGN-OFF CROSS-CHECK
-# The worst slack over every path group must equal the sign-off run's figure for this mode and corner.
+# The worst slack over every endpoint must equal the sign-off run's figure for this mode and corner. Where
+# sign-off finds it at another endpoint, that endpoint is named with the class it has here.
 
-lassign [lindex [class_ends {} $side all] 0] worst worst_end
+lassign [lindex [lsort -real -index 0 [concat {*}[dict values $held]]] 0] worst worst_end
 set channel_json [open $::env(REPORT_JSON)]
 set report [read $channel_json]
 close $channel_json
@@ -386,9 +602,20 @@ if {![regexp "\"$key\"\\s*:\\s*(\[-+0-9.eE\]+)" $report -> reported]} {
   error "path classes: $::env(REPORT_JSON) has no figure $key"
 }
 set difference [expr {$worst - 1000.0 * $reported}]
+set worst_endpoint [get_full_name [get_property $worst_end endpoint]]
 puts $channel ""
-puts $channel [format "worst %s slack %+.1f ps at %s; sign-off %s = %+.1f ps, difference %.2f ps" $check $worst \
-  [get_full_name [get_property $worst_end endpoint]] $key [expr {1000.0 * $reported}] $difference]
+puts $channel [format "worst %s slack %+.1f ps, class %s" $check $worst [dict get $class_at $worst_endpoint]]
+puts $channel "  start [get_full_name [get_property $worst_end startpoint]]"
+puts $channel "  end $worst_endpoint"
+set signoff_worst [lindex [lsort -stride 2 -index 1 -real $signoff_ends] 0]
+if {$signoff_worst eq $worst_endpoint} {
+  puts $channel [format "sign-off %s = %+.1f ps at the same endpoint, difference %.2f ps" $key \
+    [expr {1000.0 * $reported}] $difference]
+} else {
+  puts $channel [format "sign-off %s = %+.1f ps from %s to %s, class %s, difference %.2f ps" $key \
+    [expr {1000.0 * $reported}] [dict get $signoff_starts $signoff_worst] $signoff_worst \
+    [dict get $class_at $signoff_worst] $difference]
+}
 close $channel
 if {abs($difference) > 1.0} {
   error [format "path classes: worst %s slack %+.2f ps differs from sign-off's %+.2f ps by more than 1 ps" $check \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
 import glob
 import math
 import os
@@ -10,6 +11,8 @@ from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SETTINGS = os.path.join(ROOT, "flow", "l32", "config.mk")
+BASE_LIST = os.path.join(ROOT, "views", "release_1_4", "cpe_slice_spare_cells.csv")
+EDIT_COMMAND = "eco_move_pin"
 
 CLOCK_PORT = "clk"
 SCAN_ENABLE_PORT = "scan_en"
@@ -250,6 +253,71 @@ def lattice(width, height, margin, pitch):
     return points
 
 
+# ECO EDITS
+# The metal-only ECO names each edit on a line of its own, 'eco_move_pin INSTANCE/PIN NET', below a comment that
+# says what it makes. Words are read as Tcl reads them, and one with a substitution is not read. DEF names carry
+# backslashes before brackets that a Tcl word may not, so names are matched without their backslashes.
+
+def tcl_words(line, where):
+    words = []
+    index = 0
+    while index < len(line):
+        if line[index].isspace():
+            index += 1
+        elif line[index] == "{":
+            close = line.find("}", index)
+            if close < 0 or (close + 1 < len(line) and not line[close + 1].isspace()):
+                raise Unreadable(f"{where}: braces not read")
+            words.append(line[index + 1:close])
+            index = close + 1
+        else:
+            word = ""
+            while index < len(line) and not line[index].isspace():
+                if line[index] == "\\" and index + 1 < len(line):
+                    word += line[index + 1]
+                    index += 2
+                elif line[index] in "$[]{}\";":
+                    raise Unreadable(f"{where}: substitution or quoting not read at '{line[index:index + 20]}'")
+                else:
+                    word += line[index]
+                    index += 1
+            words.append(word)
+    return words
+
+
+def read_edits(path):
+    edits = []
+    comment = ""
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text:
+            comment = ""
+        elif text.startswith("#"):
+            comment = text.lstrip("#").strip()
+        else:
+            words = tcl_words(text, f"{path}:{number}")
+            if len(words) != 3 or words[0] != EDIT_COMMAND or "/" not in words[1]:
+                raise Unreadable(f"{path}:{number}: not an edit line: {text[:80]}")
+            instance, pin = words[1].rsplit("/", 1)
+            edits.append({"line": number, "instance": instance, "pin": pin, "net": words[2], "comment": comment})
+            comment = ""
+    if not edits:
+        raise Unreadable(f"{path}: no edit lines")
+    return edits
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_base_list(path):
+    with open(path) as source:
+        rows = list(csv.reader(line for line in source if not line.startswith("#")))
+    if not rows or rows[0][:5] != ["name", "master", "x_um", "y_um", "orientation"]:
+        raise Unreadable(f"{path}: not a spare-cell list")
+    return {row[0]: row[1:5] for row in rows[1:]}
+
+
 # CONNECTIVITY
 
 class Netlist:
@@ -338,7 +406,31 @@ class Netlist:
 
 # CHECKS
 
-def check(design, masters, settings, clock_tree, report):
+def resolve_edits(design, masters, edits):
+    components = {plain(name): name for name in design["components"]}
+    nets = {plain(name): name for name in design["nets"]}
+    edited = {}
+    faults = []
+    for edit in edits:
+        where = f"line {edit['line']}"
+        component = edit["instance"] if edit["instance"] in design["components"] \
+            else components.get(plain(edit["instance"]))
+        if component is None:
+            faults.append(f"{where}: no instance {edit['instance']}")
+            continue
+        if edit["pin"] not in masters[design["components"][component]["master"]]["pins"]:
+            faults.append(f"{where}: {design['components'][component]['master']} has no pin {edit['pin']}")
+            continue
+        if (component, edit["pin"]) in edited:
+            faults.append(f"{where}: {component}/{edit['pin']} edited twice")
+        if not edit["comment"]:
+            faults.append(f"{where}: no comment above the edit")
+        net = edit["net"] if edit["net"] in design["nets"] else nets.get(plain(edit["net"]), edit["net"])
+        edited[(component, edit["pin"])] = (net, edit)
+    return edited, faults
+
+
+def check(design, masters, settings, clock_tree, report, edits=None, base=None):
     units = design["units"]
     prefix = settings["SPARE_PREFIX"]
     group_masters = sorted(settings["SPARE_GROUP"].split() + [settings["SPARE_TIE"]])
@@ -349,6 +441,7 @@ def check(design, masters, settings, clock_tree, report):
     unknown = sorted({component["master"] for component in components.values()} - set(masters))
     if unknown:
         raise Unreadable(f"masters not in the LEF: {', '.join(unknown[:4])}")
+    edited, edit_faults = resolve_edits(design, masters, edits) if edits is not None else ({}, [])
 
     groups = defaultdict(list)
     misnamed = []
@@ -389,7 +482,7 @@ def check(design, masters, settings, clock_tree, report):
         members = set(groups[index])
         if tie_net:
             shared += [f"{component}/{pin}" for component, pin in design["nets"][tie_net]
-                       if component not in members]
+                       if component not in members and (component, pin) not in edited]
         for name in groups[index]:
             master = netlist.master(name)
             if name in ties:
@@ -400,18 +493,23 @@ def check(design, masters, settings, clock_tree, report):
             else:
                 inputs = signal_pins(master, "INPUT")
                 for pin in signal_pins(master, "OUTPUT"):
+                    if (name, pin) in edited:
+                        continue
                     net = netlist.net_of.get((name, pin))
                     if net and len(design["nets"][net]) > 1:
                         driven.append(f"{name}/{pin} on {net}")
             for pin in inputs:
+                if (name, pin) in edited:
+                    continue
                 net = netlist.net_of.get((name, pin))
                 if tie_net is None or net != tie_net:
                     untied.append(f"{name}/{pin} on {net or 'no net'}")
-    report.result("ties", not untied, "every logic input and flop D on its group's tie"
+    excepted = ", edited pins excepted" if edits is not None else ""
+    report.result("ties", not untied, f"every logic input and flop D on its group's tie{excepted}"
                   + (f", not so: {', '.join(untied[:4])} ({len(untied)})" if untied else ""))
-    report.result("tie nets", not shared, "no pin outside the group on a tie net"
+    report.result("tie nets", not shared, f"no pin outside the group on a tie net{excepted}"
                   + (f", but {', '.join(shared[:4])} ({len(shared)})" if shared else ""))
-    report.result("outputs", not driven, "combinational spare outputs open"
+    report.result("outputs", not driven, f"combinational spare outputs open{excepted}"
                   + (f", but {', '.join(driven[:4])} ({len(driven)})" if driven else ""))
 
     # Spare flops: scan enable, clock and chain
@@ -499,23 +597,59 @@ def check(design, masters, settings, clock_tree, report):
         report.result("reach", False, f"not measured: {len(cells)} standard cells, {len(unplaced)} unplaced, "
                       f"{len(centres)} placed groups")
 
+    used = {component for component, _ in edited if component in spare_set}
+    used_groups = {index for index in indices if used & set(groups[index])}
+    if edits is not None:
+        check_use(design, netlist, spares, edited, edit_faults, base, report)
+
     area = sum(masters[components[name]["master"]]["size"][0] * masters[components[name]["master"]]["size"][1]
                for name in spares)
-    print(f"figures: groups {len(groups)}, cells {len(spares)}, area {area:.1f} um2, worst reach {worst[0]:.2f} um")
+    print(f"figures: groups {len(groups)}, cells {len(spares)}, area {area:.1f} um2, worst reach {worst[0]:.2f} um"
+          + (f", used cells {len(used)}, used groups {len(used_groups)}" if edits is not None else ""))
     return groups
 
 
-def write_list(path, definition, design, groups):
+# The ECO's edits against the DEF, and every spare cell against release 1.4's list
+def check_use(design, netlist, spares, edited, edit_faults, base, report):
+    components = design["components"]
+    report.result("edits", not edit_faults, f"{len(edited)} pins edited, each below a comment and on a pin that the "
+                  "DEF holds" + (f", not so: {', '.join(edit_faults[:4])} ({len(edit_faults)})" if edit_faults else ""))
+
+    moved = [f"{component}/{pin} on {netlist.net_of.get((component, pin), 'no net')}, not {net}"
+             for (component, pin), (net, _) in edited.items() if netlist.net_of.get((component, pin)) != net]
+    report.result("connections", not moved, "every edited pin on the net that its edit names"
+                  + (f", not so: {', '.join(moved[:4])} ({len(moved)})" if moved else ""))
+
+    units = design["units"]
+    changed = [f"{name} not in the DEF" for name in sorted(set(base) - set(spares))]
+    changed += [f"{name} not in release 1.4" for name in sorted(set(spares) - set(base))]
+    for name in sorted(set(base) & set(spares)):
+        component = components[name]
+        now = [component["master"], "" if component["x"] is None else f"{component['x'] / units:.3f}",
+               "" if component["y"] is None else f"{component['y'] / units:.3f}", component["orient"] or ""]
+        if now != base[name]:
+            changed.append(f"{name} {' '.join(now)}, was {' '.join(base[name])}")
+    report.result("place", not changed, f"{len(spares)} spare cells with release 1.4's master, place and orientation"
+                  + (f", not so: {', '.join(changed[:4])} ({len(changed)})" if changed else ""))
+
+
+# With the ECO's edits, the list gives each used cell's function, from the comment above its first edit
+def write_list(path, definition, design, groups, uses=None, edit_path=None):
     units = design["units"]
     with open(path, "w") as out:
-        out.write(f"# spare cells, written by scripts/spare_cells.py from {definition}\n")
-        out.write("name,master,x_um,y_um,orientation,group\n")
+        out.write(f"# spare cells, written by scripts/spare_cells.py from {definition}"
+                  + (f" and {edit_path}" if uses is not None else "") + "\n")
+        out.write("name,master,x_um,y_um,orientation,group" + (",use" if uses is not None else "") + "\n")
         for index in sorted(groups):
             for name in sorted(groups[index]):
                 component = design["components"][name]
                 x = "" if component["x"] is None else f"{component['x'] / units:.3f}"
                 y = "" if component["y"] is None else f"{component['y'] / units:.3f}"
-                out.write(f"{name},{component['master']},{x},{y},{component['orient'] or ''},{index}\n")
+                use = ""
+                if uses is not None:
+                    text = uses.get(name, "")
+                    use = "," + ('"' + text.replace('"', '""') + '"' if re.search(r'[,"]', text) else text)
+                out.write(f"{name},{component['master']},{x},{y},{component['orient'] or ''},{index}{use}\n")
 
 
 def main():
@@ -526,6 +660,8 @@ def main():
     parser.add_argument("--clock-tree", action="store_true",
                         help="the clock tree is built, so spare flops hang on a buffer or clock gate of it")
     parser.add_argument("--list", metavar="FILE", help="write the list of spare cells as CSV")
+    parser.add_argument("--used", metavar="EDITS", help="the ECO's edit script, which names the spare cells used")
+    parser.add_argument("--base-list", default=BASE_LIST, help="release 1.4's spare-cell list, read with --used")
     arguments = parser.parse_args()
 
     report = Report()
@@ -540,9 +676,20 @@ def main():
             raise Unreadable("no LEF files")
         masters = read_lef(lefs)
         design = read_def(arguments.definition)
-        groups = check(design, masters, settings, arguments.clock_tree, report)
+        edits = base = uses = None
+        if arguments.used:
+            edits = read_edits(arguments.used)
+            base = read_base_list(arguments.base_list)
+        groups = check(design, masters, settings, arguments.clock_tree, report, edits, base)
+        if edits is not None:
+            names = {plain(name): name for name in design["components"]}
+            uses = {}
+            for edit in edits:
+                name = names.get(plain(edit["instance"]), edit["instance"])
+                if name.startswith(settings["SPARE_PREFIX"]):
+                    uses.setdefault(name, edit["comment"])
         if arguments.list:
-            write_list(arguments.list, arguments.definition, design, groups)
+            write_list(arguments.list, arguments.definition, design, groups, uses, arguments.used)
     except (OSError, ValueError, IndexError, KeyError, Unreadable) as error:
         report.result("read", False, f"{type(error).__name__}: {error}")
     sys.exit(1 if report.misses else 0)

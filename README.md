@@ -7,9 +7,10 @@ smoother whose taps follow the measured phase-noise variance, and derotates ever
 M8 and M9 removed, in a 168.480 x 126.360 um rectangle (163.620 x 123.120 um for derivative L32) whose north-east
 quarter is left to the chip's frequency-offset estimator.
 
-Five releases stand in this repository. All five are signed off. Releases 1.0 to 1.2 run `clk` at 1.0625 GHz (941
-ps), release 1.3 is speed grade 2 of revision 1 at 1.1875 GHz (842 ps), and release 1.4 is derivative L32, revision 1
-at 32 lanes and 1.0625 GHz with spare cells for a later metal-only fix.
+Six releases stand in this repository. Releases 1.0 to 1.4 are signed off, and release 1.5 has passed a whole
+sign-off run of its own configuration. Releases 1.0 to 1.2 run `clk` at 1.0625 GHz (941 ps), release 1.3 is speed
+grade 2 of revision 1 at 1.1875 GHz (842 ps), release 1.4 is derivative L32, revision 1 at 32 lanes and 1.0625 GHz
+with spare cells for a later metal-only fix, and release 1.5 is revision 2 of derivative L32, made as such a fix.
 
 - **Release 1.0** (commit `2adad1a`, RTL frozen at `3762bbb`): run release-1.0 gave SIGNOFF PASS (`make signoff` on
   a clean clone, with `--record`) and passed the release bars (`signoff run signoff/cpe_slice.toml --release`,
@@ -46,10 +47,16 @@ at 32 lanes and 1.0625 GHz with spare cells for a later metal-only fix.
   153 minutes) rebuilt and signed off all five releases: SIGNOFF PASS for the five configurations, and the own checks
   of all five passed, release 1.4's census targets, drop limits and spare-cell check among them. The release bars of
   release 1.4 (`signoff run signoff/cpe_slice_l32.toml --release` on the same build) gave SIGNOFF PASS with 30 checks
-  passed and nothing pending. Commits after `86f4ca6` change only documents, run records, the layout picture and the
-  recorded rows of `runs/signoff.csv`.
+  passed and nothing pending. Commits after `86f4ca6` leave every file that release 1.4's build reads as it was.
+- **Release 1.5** (ECO 2) is revision 2 of derivative L32: a write of `ERROR_FLAGS` with bit 5 set also sets
+  `SLIP_COUNT` to 0, and `ID` reads `0xC501_0220`. It is made on release 1.4's routed layout in the metal layers
+  alone (`make l32-eco2`): 32 pin moves, five gates of spare group 4, 19 nets rerouted on M1 to M4, no cell added,
+  removed, moved or resized, and M5 to M7 and V4 to V6 as in release 1.4. Its sources are a second patch on the
+  derivative's copy (`derivative/eco2.patch`). Run eco2-whole-1 (a whole `signoff run
+  signoff/cpe_slice_l32_eco2.toml --record` on the files of the release commit) gave SIGNOFF PASS. The release run
+  that rebuilds and signs off all six releases on a clean clone, and the release bars of release 1.5, are open.
 
-![Routed layout of release 1.4, spare cells in green](runs/release_1_4_layout.png)
+![Routed layout of release 1.5, the spare cells that revision 2 uses in green](runs/release_1_5_layout.png)
 
 ## Targets
 
@@ -58,7 +65,12 @@ release-1.0 at `2adad1a` (and were the same in runs release-1.1 to release-1.4),
 release-1.1 at `529ae6b` (the same in runs release-1.2 to release-1.4), those of release 1.2 from run release-1.2 at
 `d0d165f` (the same in runs release-1.3 and release-1.4), those of release 1.3 from run release-1.3 at `dda0b83`, and those of
 release 1.4 from run release-1.4 at `86f4ca6`. Run release-1.4 gave the figures of releases 1.0 to 1.3 again. The
-main figures of all five are in `runs/signoff.csv`.
+figures of release 1.5 come from run eco2-whole-1 on the files of the release commit and from the own checks run on
+its build. The main figures of all six are in `runs/signoff.csv`.
+
+Cell counts of a synthesis differ by tool: synthesis counts every instance of its netlist, the SRAMs among them
+(45,167 for the derivative's first synthesis, 45,313 for revision 2), while sign-off's `synth_cells` leaves the
+SRAMs out (45,159 and 45,305), and its `logic_cells` leaves out buffers and ties too.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -151,6 +163,25 @@ own-checks RELEASE=1.4`:
 | SRAM read hold at SS (estimate) | at least +40.8 ps | +78.7 ps | +76.2 ps | own check |
 | Spare cells | about 60 groups, a group within 15 um (Manhattan) of every cell, tied, fixed, clocked, scanned, listed | none | 55 groups, 605 cells, 66.6 um2, 14.61 um at worst | own check |
 
+Release 1.5 (ECO 2, revision 2 of derivative L32) against release 1.4:
+
+| Release 1.5 figure | Target | Release 1.4 | Release 1.5 | Run |
+| --- | --- | --- | --- | --- |
+| Function | revision 2: `ID` `0xC501_0220`, the count cleared with bit 5 | revision 1 | revision 2 (bench 12 of 12, coverage 100%, mutants 30 of 30, 20 of 20) | sign-off |
+| Cells added, removed, moved, resized (`cells_*`) | 0, 0, 0, 0 | | 0, 0, 0, 0 | sign-off |
+| Nets rerouted (`nets_rerouted`) | at most 19, the nets of the edit script | | 19 | sign-off |
+| Layers changed against release 1.4 | at most M1 to M4 and V1 to V3 | | M2, M3, M4, V1, V2, V3 | sign-off (frozen), own check |
+| Ports, pins, placement, base layers, clock tree, logic, M5 to M7, V4 to V6 | unchanged, 34 registers excepted | | unchanged | sign-off |
+| Equivalence with revision 2's synthesis | proved | | proved, 6 of 6 items | sign-off |
+| Setup at SS, hold at FF, both modes | at least +20.2 ps, +7.9 ps | +33.5 ps, +11.9 ps | +33.5 ps, +11.9 ps | sign-off |
+| Touched endpoints, setup at SS and hold at FF | at least +20.2 ps, +7.9 ps | +92.6 ps, +39.6 ps | see `runs/release_1_5.rst` | own check |
+| Power at TT (`power_mw`), static drop (`ir_drop_pct`) | at most 112 mW, 2.64% | 105.14 mW, 2.61% | 105.14 mW, 2.61% | sign-off |
+| VSS drop from sign-off's drop report | at most 1.50% | 1.47% | 1.47% | own check |
+| Standard cell area (`cell_area_um2`) | 7,227.4 um2 within 0.1 | 7,227.4 um2 | 7,227.4 um2 | sign-off |
+| Hold buffers | 674, as release 1.4 | 674 | 674 | own check |
+| Scan chains | unchanged | 16 of 440 to 441 | 16 of 440 to 441 | own check |
+| Spare cells | used cells as the script says, the others tied, fixed and open | 55 groups unused | 5 cells of group 4 used | own check |
+
 ## Status
 
 Closed for release 1.0:
@@ -226,7 +257,31 @@ Closed for release 1.4 (derivative L32, 32 lanes):
   and spare-cell list in `views/release_1_4/`, the port paths at its own mean arrivals, and the integration notes,
   Derivative L32. `runs/release_1_4.rst` compares release 1.2 and 1.4 by census line and by class.
 
+Closed for release 1.5 (ECO 2, revision 2 of derivative L32):
+- The sources of revision 2 as a second patch on the derivative's copy (`derivative/eco2.patch`, `make
+  l32-eco2-source`): the RTL of the clear and of `ID`, the model, the generator's slot rules and `ID`, the four-state
+  bench's `ID` and the interface note, held to those lines by `make l32-eco2-patch-check` and its fault case. New
+  cases of the clear at the end of `packets`, each seen to fail on a wrong model (`make l32-eco2-wrong-models`). CI
+  runs revision 2's model tests, generator check, short run, four-state bench, and its bench, coverage and mutants.
+- Revision 2 synthesized whole, the 34 registers whose next state changes found by comparing it with revision 1's
+  (`make l32-eco2-registers`), every touched endpoint timed on release 1.4, and the mapping on release 1.4's netlist
+  with each edit's budget, in the specification (Derivative L32, revision 2).
+- The ECO stage (`make l32-eco2`): the start DEF checked against its committed hash, the edits of
+  `flow/l32_eco2/edits.tcl`, the changed nets routed on M2 to M4 in a scratch layout with every other net held and
+  spliced into the patched layout, then extraction and GDS. `runs/l32_eco2.rst` records the trials.
+- `signoff/cpe_slice_l32_eco2.toml` with its frozen table (M5 to M7 and V4 to V6 held) and goals; the own figures of
+  release 1.5 (spare cells with the cells used, mask list, touched endpoints before and after, hold buffers, drop,
+  scan chains and flush); every endpoint of the block given a path class (`make path-classes`), with the worst setup
+  and hold paths named; the hand-off in `views/release_1_5/` and the integration notes, Derivative L32, revision 2.
+
 Open:
+- Release 1.5 is not signed off as a release: the run that rebuilds and signs off all six releases on a clean clone
+  (`make signoff SIGNOFF_FLAGS=--record`, about three hours) and the release bars of `cpe_slice_l32_eco2` have not
+  run. Its figures rest on run eco2-whole-1 and on its own checks run in the working build.
+- The used spare gates are not named under `[frozen] except`: the logic item compares registers and ports, and the
+  five names matched no change and failed the check (run eco2-trial-1). The spare-cell check names them instead.
+- In the scratch layout the router's checks see only the regions it routed, and a branch that joins a held net
+  reads as a short at its joint. The layout's DRC rests on sign-off's decks.
 - Release 1.4's patch changes one line beyond the lane counts: the source state of the first restart case of the
   generator's `start_up` run (1008 to 1012), since at 32 lanes the generator's own claim fails on state 1008
   (specification, Derivative L32).
@@ -242,8 +297,6 @@ Open:
   Repair left them as placed, and the spare-cell check fails if one changes master.
 - Release 1.4's tree has nine levels where release 1.2's has eight, from the 45 um limit on clock wires, and its mean
   insertion delay at SS is 243.4 ps.
-- The derivative's locked limits carry no outline yet. The outline is a goal of `signoff/cpe_slice_l32.toml` until
-  it joins them.
 - Release 1.3's repairs after the tree read every -max port delay eased by half the clock spread at the reference
   pin (21.1 ps), because the layout tool derates that clock path where sign-off does not and read `rst_n` to
   `in_ready` 43 ps worse (`flow/grade2/repair_constraints.sdc`). Sign-off times the grade's SDC as written.
@@ -290,22 +343,27 @@ It checks the model and the generated files, runs the sign-off command's lock, d
 checks, the 30 and 36 lane runs, the four-state reset check, and the flow through placement with its guards, the
 equivalence of the placed netlist and the early sign-off run in both modes. It then does the same for revision 1
 from the patched copy: the model's tests, the four-state check, the lane runs and the sign-off bench, coverage and
-mutant checks of the ECO's configuration. Last it checks the derivative's patch (and the check on a bad patch) and
-runs, from the 32-lane copy, a short run, the model's tests, the generator's check, the four-state check and the
-sign-off bench, coverage and mutant checks of `cpe_slice_l32`. A clean run took 20 min 29 s (`.ci/run` on a clean clone
-with an empty HOME, at `86f4ca6`, beside the release run).
+mutant checks of the ECO's configuration. Then it checks the derivative's patch (and the check on a bad patch) and
+runs, from the 32-lane copy, a short run, the model's tests, the generator's check and the four-state check. Last it
+does the same for revision 2 of the derivative from its own copy, with its patch check, and runs the sign-off bench,
+coverage and mutant checks of `cpe_slice_l32_eco2`; of the derivative's two revisions, CI runs those of revision 2
+only, and sign-off runs both. A clean run took 20 min 29 s at `86f4ca6` (`.ci/run` on a clean clone with an empty
+HOME, beside the release run); revision 2's checks, timed on their own, add about 1.5 minutes to that.
 
 `make route` builds release 1.0's routed layout and GDS, `make views` its hand-off views, `make own-checks` runs
 the project's own checks on them. `make eco-source` builds the patched revision-1 sources under `build/eco1/src`,
 `make eco-layout` the ECO on release 1.0's routed database, `make rec1-layout` release 1.2's layout, `make
 grade2-synth` and `make grade2-layout` release 1.3's synthesis and layout, and `make l32-source`, `make l32-synth`
 and `make l32-layout` release 1.4's sources, synthesis and layout (`make l32-spare-trial` repeats its equivalence
-trial with two spare groups). `RELEASE=1.1` to `RELEASE=1.4` points `views`, `own-checks`, `clock-figures`,
+trial with two spare groups), and `make l32-eco2-source`, `make l32-eco2-synth` and `make l32-eco2` release 1.5's
+sources, synthesis and metal-only ECO (`make l32-eco2-registers` lists the registers that revision 2 changes).
+`RELEASE=1.1` to `RELEASE=1.5` points `views`, `own-checks`, `clock-figures`,
 `path-classes` and `command-path` at that release's layout, and with `RELEASE=1.2` or above also `census` and
 `port-arrivals`. `make census` alone counts release 1.1, and `make speed-census` times release 1.2 at the grade's
-clock. `make signoff` does all of that for the five releases and runs the five sign-off configurations (about
-two and a half hours). The release bars are a run of their own, after a recorded one: `signoff run signoff/NAME.toml
---release` for `cpe_slice`, `cpe_slice_eco1`, `cpe_slice_rec1`, `cpe_slice_grade2` and `cpe_slice_l32`.
+clock. `make signoff` does all of that for the six releases and runs the six sign-off configurations (about
+three hours). The release bars are a run of their own, after a recorded one: `signoff run signoff/NAME.toml
+--release` for `cpe_slice`, `cpe_slice_eco1`, `cpe_slice_rec1`, `cpe_slice_grade2`, `cpe_slice_l32` and
+`cpe_slice_l32_eco2`.
 
 The project needs the machine's `signoff` command, OpenROAD with its flow scripts and the ASAP7 platform in
 `$FLOW_HOME`, KLayout, Verilator, ImageMagick (for the layout picture) and Python 3. The synthesis, layout,
@@ -321,12 +379,12 @@ simulation and equivalence tools, their versions and the steps each one runs are
 | `model/` | reference model and the coefficient generator |
 | `tests/` | case generator, generated cases and the check scripts |
 | `constraints/` | SDC for both modes, and speed grade 2's beside it |
-| `flow/` | flow settings and hooks: outline, pins, SRAMs, power grid, scan, clock tree, routing, checks, the ECO's stages, release 1.2's settings and hooks in `flow/rec1/`, release 1.3's in `flow/grade2/` and release 1.4's (outline, spare cells, clock tree) in `flow/l32/` |
-| `scripts/` | platform derivation, the own layout checks, the view writers and checks, the run figures, the censuses, the port paths at the arrivals of the release before, the grade's own figures, the derivative's patch check, and the spare-cell check and list |
-| `signoff/` | sign-off configurations of the five releases, the locked limits, the ECO's frozen table and the power analysis setups |
-| `derivative/` | derivative L32: the 32-lane patch of revision 1's sources and its design description |
+| `flow/` | flow settings and hooks: outline, pins, SRAMs, power grid, scan, clock tree, routing, checks, the ECO's stages, release 1.2's settings and hooks in `flow/rec1/`, release 1.3's in `flow/grade2/`, release 1.4's (outline, spare cells, clock tree) in `flow/l32/`, and release 1.5's edits, stage scripts and start hash in `flow/l32_eco2/` |
+| `scripts/` | platform derivation, the own layout checks, the view writers and checks, the run figures, the censuses, the port paths at the arrivals of the release before, the grade's own figures, the derivative's patch checks, the spare-cell check and list, the wiring of the metal-only ECO, the mask list, the touched endpoints and the wrong-model check |
+| `signoff/` | sign-off configurations of the six releases, the locked limits, the ECO's frozen table and the power analysis setups |
+| `derivative/` | derivative L32: the 32-lane patch of revision 1's sources, the revision 2 patch with its wrong models, and their design descriptions |
 | `eco/` | ECO 1: the patches of the RTL, the model and the tests, the registers whose cones the patch replaces, and the design descriptions of revision 1 at 941 ps and at the grade's 842 ps |
 | `doc/` | specification, interface note, design review, verification, integration notes |
-| `views/` | the committed LEF abstract and Liberty models, generated by `make views`, the models of releases 1.1 and 1.2 in `views/release_1_1/` and `views/release_1_2/`, release 1.3's models and SDCs in `views/release_1_3/`, and release 1.4's abstract, models, SDCs and spare-cell list in `views/release_1_4/` |
+| `views/` | the committed LEF abstract and Liberty models, generated by `make views`, the models of releases 1.1 and 1.2 in `views/release_1_1/` and `views/release_1_2/`, release 1.3's models and SDCs in `views/release_1_3/`, release 1.4's abstract, models, SDCs and spare-cell list in `views/release_1_4/`, and release 1.5's models, SDCs, spare-cell list with the cells used, mask list and interface note in `views/release_1_5/` |
 | `runs/` | run table, run records and pictures |
 | `tools/` | everything that names the tools |
