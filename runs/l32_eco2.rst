@@ -115,5 +115,10 @@ start hash. No rule of the mask list names a layout file now.
 Sign-off
 --------
 
-Run eco2-whole-1 (``signoff run signoff/cpe_slice_l32_eco2.toml --record`` on the working tree that became the
-release commit):
+Run eco2-whole-1 (``signoff run signoff/cpe_slice_l32_eco2.toml --record`` on the working build, with the files of
+the release commit ``7595398``) gave SIGNOFF PASS with 30 checks passed: frozen 15 of 15 (no cell added, removed,
+moved or resized, 19 nets rerouted, M5 to M7 and V4 to V6 unchanged), ``equiv`` 6 of 6 and ``rtl`` 7 of 7 against
+revision 2, bench, coverage and mutants on revision 2's copy, DRC and LVS, the views rebuilt equal, and the goals 18
+of 18. Setup +33.5 ps at SS and hold +11.9 ps at FF, power 105.14 mW, cell area 7,227.4 um2 and drop 2.61% are
+release 1.4's. Run release-1.5 repeated it on a clean clone; ``runs/release_1_5.rst`` has the release's figures and
+the touched endpoints before and after.

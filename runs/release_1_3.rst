@@ -275,7 +275,8 @@ Worst paths by class, from ``make path-classes`` (functional mode, in ps; releas
      - +26.6
 
 The worst setup path of release 1.3 (+18.4 ps at sign-off) ends at ``u_phase_path.u_variance.r10_spacing7[23]``, in
-no class of the report. The variance accumulators read +26.7 ps here and +90.4 ps in sign-off, whose path to the
+no class of the report when this record was written. Since release 1.5 the report gives every endpoint a class, and
+this one is in variance stages. The variance accumulators read +26.7 ps here and +90.4 ps in sign-off, whose path to the
 same endpoint differs.
 
 Port paths at release 1.2's arrivals

@@ -224,7 +224,9 @@ Worst setup at SS and hold at FF by class, functional mode (``make path-classes`
      - +40.6 ps
      - +27.4 ps
 
-The worst path of the block (+33.5 ps at SS) lies in none of these classes. The unwrap loop, the variance
+The worst path of the block (+33.5 ps at SS) lay in none of these classes when this record was written. Since
+release 1.5 every endpoint has a class (``runs/release_1_5.rst``), and that path, from ``u_angle_b.r3_x[7]`` to
+``r4_x[11]``, is in the class pilot extraction. The unwrap loop, the variance
 accumulators and the smoothed phase are set by logic depth (17 to 22 stages, at most 5.5 ps of wire), as in
 release 1.2.
 

@@ -1,34 +1,43 @@
-Release 1.5 (run eco2-whole-1)
-==============================
+Release 1.5 (run release-1.5)
+=============================
 
 Release 1.5 is revision 2 of derivative L32: a write of ``ERROR_FLAGS`` with bit 5 set also sets ``SLIP_COUNT`` to 0,
 and ``ID`` reads ``0xC501_0220``. It is made on release 1.4's routed layout in the metal layers alone, with five gates
 of spare group 4. The trials that led to it are in the record "ECO 2 on release 1.4".
 
-Run eco2-whole-1 is ``signoff run signoff/cpe_slice_l32_eco2.toml --record`` on the working build, with the files of
-the release commit. It ended with SIGNOFF PASS, 30 checks passed (antenna, levels, faults and record not applicable),
-and wrote release 1.5's rows of ``runs/signoff.csv``. The own checks and run figures of release 1.5 (``make own-checks
-RELEASE=1.5`` and the run figures that ``make signoff`` runs) passed on the same build. The release run that rebuilds
-and signs off all six releases on a clean clone has not run yet.
+Run release-1.5 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone at ``7595398``, placed beside the locked
+limits. It rebuilt and signed off releases 1.0 to 1.4, then made revision 2's sources and synthesis and the ECO on
+release 1.4's rebuilt routed layout (whose DEF matched the committed start hash), and signed it off, each release with
+its own checks and run figures. It took 165 min 37 s and ended with SIGNOFF PASS for all six configurations (29, 30,
+30, 30, 29 and 30 checks passed), and every own check and run figure of the six releases passed, the planted-fault
+cases failing as they must. Release 1.4's configuration passed with the outline in its locked limits. ``--record``
+left ``runs/signoff.csv`` as it was: release 1.5's rows, written by run eco2-whole-1 on the same files, matched. Both
+layout pictures equal the committed ones byte for byte. The release bars of release 1.5 ran on the same build
+afterwards (``signoff run signoff/cpe_slice_l32_eco2.toml --release``): SIGNOFF PASS with 31 checks passed, the record among them, nothing pending and no row that starts with 'tool:'.
+
+Run eco2-whole-1, a whole ``signoff run signoff/cpe_slice_l32_eco2.toml --record`` on the working build with the
+files of ``7595398``, had given the same verdict and figures before.
 
 Lines of the sign-off report of release 1.5::
 
-   PASS  rebuilt      10 of 10 items passed, 8 s
-   PASS  slack        36 of 36 items passed, 272 s
-   PASS  equiv        6 of 6 items passed, 308 s
-   PASS  frozen       15 of 15 items passed, 353 s
+   PASS  rebuilt      10 of 10 items passed, 13 s
+   PASS  bench        16 of 16 items passed, 94 s
+   PASS  mutants      2 of 2 items passed, 209 s
+   PASS  slack        36 of 36 items passed, 243 s
+   PASS  equiv        6 of 6 items passed, 274 s
+   PASS  frozen       15 of 15 items passed, 307 s
            note: logic: frozen.except allows 34 changes
-   PASS  lvs          7 of 7 items passed, 485 s
-   PASS  drc          3 of 3 items passed, 874 s
+   PASS  lvs          7 of 7 items passed, 417 s
+   PASS  rtl          7 of 7 items passed, 756 s
+   PASS  drc          3 of 3 items passed, 771 s
            note: the deck ran on 45 of the die's 221 windows; --seed draws others
-   PASS  rtl          7 of 7 items passed, 1014 s
    PASS  goals        18 of 18 items passed, 0 s
    figures: bench_latency_cycles=22 bench_symbols_per_cycle=32 bench_lanes=32 synth_cells=45305 die_area_um2=20145
             cell_area_um2=7227.4 wire_length_um=2.7756e+05 power_mw=105.14 period_ns=0.941 setup_slack_ns=0.033517
             hold_slack_ns=0.011924 ...
    SIGNOFF PASS cpe_slice_l32_eco2: 30 passed; not applicable: antenna, levels, faults, record
 
-Lines of ``make own-checks RELEASE=1.5``::
+Lines of ``make own-checks RELEASE=1.5`` in run release-1.5::
 
    ok    shapes on M1 to M7: 491630 (none on M8, M9, V7, V8, V9)
    ok    starting utilization (floorplan, cells and macros over the L): 52.92% against 53%
@@ -43,6 +52,7 @@ Lines of ``make own-checks RELEASE=1.5``::
    met  hold_buffers 674, at least 674
    ok    VSS drop: 1.47% (limit 1.50%)
    34 endpoints; worst setup after +92.2 ps at u_slip_monitor.slip_count[31]$_SDFFE_PP0P_/D, worst hold after +40.5 ps
+   figures: groups 55, cells 605, area 66.6 um2, worst reach 14.61 um, used cells 5, used groups 1
 
 .. image:: release_1_5_layout.png
 
@@ -415,9 +425,18 @@ reads the block's worst hold path as scan stitch (+12.6 ps) where sign-off reads
 arrivals (``make port-arrivals RELEASE=1.5``) keep release 1.4's figures: +198.0, +226.1 and +77.9 ps at SS for the
 inputs, the outputs and ``rst_n`` to ``in_ready``, and +28.8, +35.4 and +28.2 ps at FF.
 
+DRC of the changed wiring
+-------------------------
+
+Sign-off's DRC deck runs on a sample of windows, 45 of the die's 221. In run eco2-whole-1 its windows held the start
+point of 716 of the 834 wiring elements that differ from release 1.4 (518 new, 316 taken off), 86% of them. Two more
+runs of the deck alone with other draws (``signoff run ... --only drc --seed 2`` and ``--seed 3``) passed too, and
+with them 832 of the 834 lay in a window that passed. The last two are the old and the new M3 segment of
+``_004065_`` at x = 7.5 um, y = 12.0 um, next to ``r1_data[37]``, which no window held.
+
 Not run
 -------
 
-- Sign-off's DRC deck ran on 45 of the die's 221 windows. Window 33 (x 9.0 to 19.9 um, y 0 to 18.2 um) holds group 4
-  and the count's low bits, but the ECO's wiring east of x = 19.9 um was not in a window of this run.
-- The release run on a clean clone, and the release bars of ``cpe_slice_l32_eco2``.
+- ``make l32-eco2-wrong-models`` runs outside CI and outside ``make signoff``. It passed on the working build.
+- No DRC window held the M3 segment of ``_004065_`` at x = 7.5 um (above), and a window that holds an element's
+  start point may cut the element.

@@ -618,3 +618,25 @@ paths rest on the macro's typical view.
      - 2 at the branch joint (router, scratch layout)
      - 7,227
      - l32_eco2
+   * - eco2-whole-1
+     - as eco2-1
+     - 32
+     - whole sign-off run of ``cpe_slice_l32_eco2`` with the views (SIGNOFF PASS, 30 checks), own checks
+     - +33.5
+     - 0
+     - +11.9
+     - 0 (14 nets)
+     - 0 (DRC and router)
+     - 7,227
+     - release_1_5
+   * - release-1.5
+     - as eco2-1
+     - 32
+     - SIGNOFF PASS of the six configurations by make signoff on a clean clone at ``7595398`` with the views; release 1.5's release bars
+     - +33.5
+     - 0
+     - +11.9
+     - 0 (14 nets)
+     - 0 (DRC and router)
+     - 7,227 (cells, sign-off's count)
+     - release_1_5

@@ -7,10 +7,10 @@ smoother whose taps follow the measured phase-noise variance, and derotates ever
 M8 and M9 removed, in a 168.480 x 126.360 um rectangle (163.620 x 123.120 um for derivative L32) whose north-east
 quarter is left to the chip's frequency-offset estimator.
 
-Six releases stand in this repository. Releases 1.0 to 1.4 are signed off, and release 1.5 has passed a whole
-sign-off run of its own configuration. Releases 1.0 to 1.2 run `clk` at 1.0625 GHz (941 ps), release 1.3 is speed
-grade 2 of revision 1 at 1.1875 GHz (842 ps), release 1.4 is derivative L32, revision 1 at 32 lanes and 1.0625 GHz
-with spare cells for a later metal-only fix, and release 1.5 is revision 2 of derivative L32, made as such a fix.
+Six releases stand in this repository. All six are signed off. Releases 1.0 to 1.2 run `clk` at 1.0625 GHz (941
+ps), release 1.3 is speed grade 2 of revision 1 at 1.1875 GHz (842 ps), release 1.4 is derivative L32, revision 1 at
+32 lanes and 1.0625 GHz with spare cells for a later metal-only fix, and release 1.5 is revision 2 of derivative L32,
+made as such a fix.
 
 - **Release 1.0** (commit `2adad1a`, RTL frozen at `3762bbb`): run release-1.0 gave SIGNOFF PASS (`make signoff` on
   a clean clone, with `--record`) and passed the release bars (`signoff run signoff/cpe_slice.toml --release`,
@@ -47,14 +47,17 @@ with spare cells for a later metal-only fix, and release 1.5 is revision 2 of de
   153 minutes) rebuilt and signed off all five releases: SIGNOFF PASS for the five configurations, and the own checks
   of all five passed, release 1.4's census targets, drop limits and spare-cell check among them. The release bars of
   release 1.4 (`signoff run signoff/cpe_slice_l32.toml --release` on the same build) gave SIGNOFF PASS with 30 checks
-  passed and nothing pending. Commits after `86f4ca6` leave every file that release 1.4's build reads as it was.
-- **Release 1.5** (ECO 2) is revision 2 of derivative L32: a write of `ERROR_FLAGS` with bit 5 set also sets
+  passed and nothing pending. Later commits leave release 1.4's layout as it was: run release-1.5 rebuilt its
+  routed DEF byte for byte.
+- **Release 1.5** (commit `7595398`) is ECO 2, revision 2 of derivative L32: a write of `ERROR_FLAGS` with bit 5 set also sets
   `SLIP_COUNT` to 0, and `ID` reads `0xC501_0220`. It is made on release 1.4's routed layout in the metal layers
   alone (`make l32-eco2`): 32 pin moves, five gates of spare group 4, 19 nets rerouted on M1 to M4, no cell added,
   removed, moved or resized, and M5 to M7 and V4 to V6 as in release 1.4. Its sources are a second patch on the
-  derivative's copy (`derivative/eco2.patch`). Run eco2-whole-1 (a whole `signoff run
-  signoff/cpe_slice_l32_eco2.toml --record` on the files of the release commit) gave SIGNOFF PASS. The release run
-  that rebuilds and signs off all six releases on a clean clone, and the release bars of release 1.5, are open.
+  derivative's copy (`derivative/eco2.patch`). Run release-1.5 (`make signoff` on a clean clone at `7595398`, with
+  `--record`, 166 minutes) rebuilt and signed off all six releases: SIGNOFF PASS for the six configurations, and the
+  own checks of all six passed, release 1.5's frozen table, spare-cell check, mask list and touched endpoints among
+  them. The release bars of release 1.5 (`signoff run signoff/cpe_slice_l32_eco2.toml --release` on the same build)
+  gave SIGNOFF PASS with 31 checks passed and nothing pending. Commits after `7595398` change only documents, run records and the README.
 
 ![Routed layout of release 1.5, the spare cells that revision 2 uses in green](runs/release_1_5_layout.png)
 
@@ -65,8 +68,8 @@ release-1.0 at `2adad1a` (and were the same in runs release-1.1 to release-1.4),
 release-1.1 at `529ae6b` (the same in runs release-1.2 to release-1.4), those of release 1.2 from run release-1.2 at
 `d0d165f` (the same in runs release-1.3 and release-1.4), those of release 1.3 from run release-1.3 at `dda0b83`, and those of
 release 1.4 from run release-1.4 at `86f4ca6`. Run release-1.4 gave the figures of releases 1.0 to 1.3 again. The
-figures of release 1.5 come from run eco2-whole-1 on the files of the release commit and from the own checks run on
-its build. The main figures of all six are in `runs/signoff.csv`.
+figures of release 1.5 come from run release-1.5 at `7595398`, which gave the figures of releases 1.0 to 1.4 again
+and equal those of run eco2-whole-1 before it. The main figures of all six are in `runs/signoff.csv`.
 
 Cell counts of a synthesis differ by tool: synthesis counts every instance of its netlist, the SRAMs among them
 (45,167 for the derivative's first synthesis, 45,313 for revision 2), while sign-off's `synth_cells` leaves the
@@ -174,7 +177,7 @@ Release 1.5 (ECO 2, revision 2 of derivative L32) against release 1.4:
 | Ports, pins, placement, base layers, clock tree, logic, M5 to M7, V4 to V6 | unchanged, 34 registers excepted | | unchanged | sign-off |
 | Equivalence with revision 2's synthesis | proved | | proved, 6 of 6 items | sign-off |
 | Setup at SS, hold at FF, both modes | at least +20.2 ps, +7.9 ps | +33.5 ps, +11.9 ps | +33.5 ps, +11.9 ps | sign-off |
-| Touched endpoints, setup at SS and hold at FF | at least +20.2 ps, +7.9 ps | +92.6 ps, +39.6 ps | see `runs/release_1_5.rst` | own check |
+| Touched endpoints (34), setup at SS and hold at FF | at least +20.2 ps, +7.9 ps | +92.6 ps, +39.6 ps | +92.2 ps, +40.5 ps | own check |
 | Power at TT (`power_mw`), static drop (`ir_drop_pct`) | at most 112 mW, 2.64% | 105.14 mW, 2.61% | 105.14 mW, 2.61% | sign-off |
 | VSS drop from sign-off's drop report | at most 1.50% | 1.47% | 1.47% | own check |
 | Standard cell area (`cell_area_um2`) | 7,227.4 um2 within 0.1 | 7,227.4 um2 | 7,227.4 um2 | sign-off |
@@ -275,9 +278,10 @@ Closed for release 1.5 (ECO 2, revision 2 of derivative L32):
   and hold paths named; the hand-off in `views/release_1_5/` and the integration notes, Derivative L32, revision 2.
 
 Open:
-- Release 1.5 is not signed off as a release: the run that rebuilds and signs off all six releases on a clean clone
-  (`make signoff SIGNOFF_FLAGS=--record`, about three hours) and the release bars of `cpe_slice_l32_eco2` have not
-  run. Its figures rest on run eco2-whole-1 and on its own checks run in the working build.
+- `make l32-eco2-wrong-models`, which shows each new case of revision 2 failing on a wrong model, runs outside CI
+  and outside `make signoff`.
+- Sign-off's DRC deck samples 45 of the die's 221 windows. Over three draws, 832 of the 834 wiring elements that
+  release 1.5 changes lay in a window that passed, and one M3 segment (old and new) in none (`runs/release_1_5.rst`).
 - The used spare gates are not named under `[frozen] except`: the logic item compares registers and ports, and the
   five names matched no change and failed the check (run eco2-trial-1). The spare-cell check names them instead.
 - In the scratch layout the router's checks see only the regions it routed, and a branch that joins a held net
@@ -348,7 +352,7 @@ runs, from the 32-lane copy, a short run, the model's tests, the generator's che
 does the same for revision 2 of the derivative from its own copy, with its patch check, and runs the sign-off bench,
 coverage and mutant checks of `cpe_slice_l32_eco2`; of the derivative's two revisions, CI runs those of revision 2
 only, and sign-off runs both. A clean run took 20 min 29 s at `86f4ca6` (`.ci/run` on a clean clone with an empty
-HOME, beside the release run); revision 2's checks, timed on their own, add about 1.5 minutes to that.
+HOME, beside the release run), and 20 min 20 s at `7595398`, also beside the release run.
 
 `make route` builds release 1.0's routed layout and GDS, `make views` its hand-off views, `make own-checks` runs
 the project's own checks on them. `make eco-source` builds the patched revision-1 sources under `build/eco1/src`,
