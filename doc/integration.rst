@@ -26,11 +26,11 @@ estimator. Coordinates are in um from the block's south-west corner.
      - 84.240 to 168.480
      - 63.180 to 126.360
    * - Core rows, west half
-     - 1.080 to 84.240
+     - 1.080 to 83.160
      - 1.080 to 125.280
    * - Core rows, east half
-     - 84.240 to 167.400
-     - 1.080 to 63.180
+     - 83.160 to 167.400
+     - 1.080 to 62.100
 
 No cell, wire, via, pin or strap of the block lies in the notch, and the GDS holds no shape there on any layer of
 the kit. The chip may place and route there on every layer. The abstract gives the L-shaped outline as a polygon on

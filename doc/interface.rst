@@ -74,7 +74,8 @@ All ports are sampled and driven on the rising edge of ``clk`` in functional mod
    * - ``scan_mode``
      - in
      - 1
-     - selects ``scan_clk`` for the whole block; static in each mode
+     - selects ``scan_clk`` for the whole block; static in each mode. With ``scan_mode`` high and ``scan_en`` low
+       (capture) the block works as in functional mode, clocked by ``scan_clk``
    * - ``scan_en``
      - in
      - 1
@@ -125,6 +126,8 @@ cycle after the port.
   ``j + 1``. Outputs of cycles up to ``j + 1`` are delivered as usual (slots up to ``j - 21``). Slots ``j - 20`` to ``j - 1`` are
   discarded: from cycle ``j + 2`` on, ``out_valid``, ``out_mark`` and ``out_sof`` are 0 until the first slot accepted after the reset
   reaches the output. ``out_data`` is not reset and holds.
+* At power-up the first cycle with ``rst_n`` low counts as cycle ``j``, and ``out_data`` is undefined until the first slot
+  accepted after the reset reaches the output.
 * If ``rst_n`` is high in cycle ``k`` for the first time after a reset, ``in_ready`` is low in cycle ``k`` and high from cycle ``k + 1``.
   The first slot that can be accepted is ``k + 1``.
 * Reset values are given with each register below. The pilot window and its valid bits, the unwrap register, the last pilot
@@ -144,7 +147,8 @@ carry no pilots and do not advance anything in the phase path.
 The known values come from a PRBS with the polynomial x\ :sup:`15` + x\ :sup:`14` + 1 in a 15-bit state ``S``. One step computes
 ``b = S[14] XOR S[13]`` and shifts, ``S = {S[13:0], b}``. Each symbol beat takes four steps, giving bits ``b0`` to ``b3`` in order.
 On a symbol beat with ``in_sof`` high, the steps start from the ``PRBS_SEED`` register instead of ``S``. After the beat, ``S`` holds the
-state after the fourth step. ``S`` resets to ``15'h7FFF``. ``in_sof`` on a packet beat is ignored and sets a sticky flag.
+state after the fourth step. ``S`` resets to ``15'h7FFF``. ``in_sof`` on a packet beat is ignored and sets bit 3 of
+``ERROR_FLAGS`` as a failed command sets its flag.
 
 .. list-table::
    :header-rows: 1
@@ -247,20 +251,32 @@ taken, so no block mixes pilots from before and after that beat. That beat is ne
 In its cycle ``t + 12``, ``VARIANCE`` and the estimated row return to 0, so a row estimated from pilots before it is not kept.
 
 The difference of the two mean squares is six times the phase-noise variance plus 48 times the square of the mean increment,
-so a steady phase slope such as a residual frequency offset is removed with the mean of the increments:
+so a steady phase slope such as a residual frequency offset is removed with the mean of the increments (for the range, see
+below):
 
 * ``F = sat(floor(64 E / 2^(B + 1)), -32767, 32767)``, the mean increment in 1/64 LSB;
 * ``Q = floor(3 F^2 / 256)``, which is 48 times the squared mean increment;
 * ``V = floor(D / 2^(B + 1)) - Q``.
 
 In cycle ``t + 12`` of the beat that ended a block, ``VARIANCE = sat(V, 0, 65535)``, and the estimated row becomes 3, 2, 1 or 0 as
-``VARIANCE`` is at least ``THRESHOLD3``, ``THRESHOLD2``, ``THRESHOLD1`` or none of them. A ``V`` above 65535 sets a sticky flag. The
+``VARIANCE`` is at least ``THRESHOLD3``, ``THRESHOLD2``, ``THRESHOLD1`` or none of them. The thresholds are compared from
+``THRESHOLD3`` down, and the first one that ``VARIANCE`` reaches gives the row, also where they are not ascending. A ``V`` above
+65535 sets bit 4 of ``ERROR_FLAGS`` at the end of the same cycle. The
 new row is in use from cycle ``t + 13``, so the beat that ends a block is the first smoothed with it. The row in use is
 ``FORCE_ROW`` when ``FORCE_ROW_EN`` is set, else the estimated row (reset 0).
 
 The slope term also takes off the share of the variance that the mean increment carries. For a random walk ``VARIANCE`` therefore
 reads ``1 - 4/2^B`` of six times the variance on average, 0.4% low at the reset value of ``BLOCK_LOG2``. Blocks of four beats
 or fewer give no usable estimate.
+
+The slope is removed only while the spacing-7 differences of ``s7`` stay within its saturation, since a saturated difference
+takes off more than ``s7`` holds. At the noise for which the default rows are generated (pilot SNR 14 dB and the walk of each
+row), ``VARIANCE`` reads at most 1% low on average up to a slope of 219, 220, 215 and 197 per pilot spacing (1/4096 turn) at
+the noise of rows 0, 1, 2 and 3: about 83 to 93 MHz of residual frequency offset at 31 GBd with ``H`` = 18 (36 lanes), 93 to
+104 MHz with ``H`` = 16 (32 lanes). A steeper slope reads low, down to 0, and the estimated row falls with it toward row 0.
+A steady slope ``m`` per pilot spacing also offsets the smoothed phase by ``m`` times the taps' centre of mass,
+(sum over i of ``TAP[row][i]`` * (i - 3)) / 256, which is 0.44, 0.34, 0.19 and 0.06 for the default rows 0 to 3. These
+figures are printed by ``scripts/slope_range.py``.
 
 Both the variance and the smoother take the beats in slot order, and the smoother reads the row in cycle ``u + 13`` for slot
 ``u``. A row change therefore falls between the same two symbol beats whatever bubbles or packets lie between them.
@@ -323,7 +339,9 @@ read in slot ``t`` count the slots before ``t``, except ``SLIP_COUNT`` (below). 
 * ``PRBS_SEED`` is used by every ``in_sof`` beat in a later slot.
 * A write of ``TAP``, ``FORCE_ROW`` or ``FORCE_ROW_EN`` in slot ``t`` is used for every symbol beat from slot ``t - 11`` on (the smoother
   reads them in cycle ``u + 13`` for slot ``u``). Beats up to slot ``t - 12`` use the old value. Writing the row in use is allowed.
-* ``BLOCK_LOG2`` and the thresholds are used at the block end as described above.
+* ``BLOCK_LOG2`` is used in cycle ``u + 8`` of each counted beat ``u``, so a write in slot ``t`` is used from beat ``t - 6`` on. The
+  thresholds are used in cycle ``u + 12`` of the beat ``u`` that ends a block, so a write in slot ``t`` is used by the block ends of
+  beats from slot ``t - 10`` on. Bit 4 of ``ERROR_FLAGS`` is set at the end of that cycle ``u + 12`` too.
 
 In revision 1 the slip monitor compares symbol beat ``u`` once its increments are formed, so its count and its limit
 split the slots later than the other registers:

@@ -141,7 +141,7 @@ Sizes
   the largest mean square difference, so ``V`` is negative either way. Only a block that ``BLOCK_LOG2`` shortens in
   mid-block can hold more beats, and its estimate means little. ``F``\ :sup:`2` takes 30 bits and ``Q`` 24. The mean
   square difference is held to 25 bits, which cannot change ``VARIANCE`` because ``Q`` stays below 2\ :sup:`24`.
-* Relative phases in the smoother are clamped to 14 bits (plus and minus a turn and a half). A 14 x 10 product and a sum of
+* Relative phases in the smoother are clamped to 14 bits (plus and minus two turns). A 14 x 10 product and a sum of
   eight fit in 27 bits.
 * ``G = ceil(LANES / 8)`` groups: four at ``LANES = 30`` and 32, five at 34 and 36.
 
