@@ -106,9 +106,10 @@ $(FIGURES_DIR)/command_path_%.txt: FORCE
 		{ tail -n 2 $(@:.txt=.log); exit 1; }
 
 # TIMING VIEWS
-# Each view is written by the layout tool in a session of its own, on the routed database of the release that
-# RELEASE names, with four threads. The session's log stays in VIEWS_LOG_DIR, and its last lines are shown when it
-# fails.
+# Each view but the parasitics is written by the layout tool in a session of its own, on the routed database of the
+# release that RELEASE names, with four threads. The parasitics come from OpenROAD's extraction of the routed DEF
+# (rule in the Makefile), as sign-off's do, since the layout tool's own extraction gave 14% more capacitance on
+# release 1.0 (runs/views.rst). The session's log stays in VIEWS_LOG_DIR, and its last lines are shown when it fails.
 
 VIEWS_DIR := $(RELEASE_BUILD)/views
 VIEWS_CHECK_DIR := $(RELEASE_BUILD)/views_check
@@ -129,9 +130,6 @@ endef
 $(VIEWS_DIR)/cpe_slice.v: $(ROOT)/scripts/views_netlist.tcl $(VIEWS_INPUTS)
 	$(call views_session,views_netlist.tcl,netlist)
 
-$(VIEWS_DIR)/cpe_slice_%.spef: $(ROOT)/scripts/views_spef.tcl $(VIEWS_INPUTS)
-	$(call views_session,views_spef.tcl,spef_$*,VIEWS_CORNERS=$*)
-
 $(VIEWS_DIR)/cpe_slice_%.sdc: $(ROOT)/scripts/views_sdc.tcl $(RELEASE_SDC) $(VIEWS_INPUTS) \
 		$(VIEWS_DIR)/cpe_slice_ss.spef $(VIEWS_DIR)/cpe_slice_tt.spef $(VIEWS_DIR)/cpe_slice_ff.spef
 	$(call views_session,views_sdc.tcl,sdc_$*,VIEWS_CORNERS="ss tt ff" VIEWS_MODE=$*)
@@ -148,11 +146,20 @@ $(VIEWS_DIR)/cpe_slice_%_tt.lib: $(VIEWS_DIR)/cpe_slice_tt.spef $(VIEWS_LIBERTY_
 $(VIEWS_DIR)/cpe_slice_%_ff.lib: $(VIEWS_DIR)/cpe_slice_ff.spef $(VIEWS_LIBERTY_INPUTS)
 	$(call views_session,views_liberty.tcl,liberty_$*_ff,VIEWS_CORNERS=ff VIEWS_MODE=$*)
 
-# The block timed at the points of one model's tables, one mode and corner a session. The stem is MODE_CORNER.
-views_mode = $(word 1,$(subst _, ,$*))
-views_corner = $(word 2,$(subst _, ,$*))
-VIEWS_CHECK_VARIABLES = VIEWS_MODE=$(views_mode) VIEWS_CORNERS=$(views_corner) \
-	VIEWS_SPEF=$(VIEWS_DIR)/cpe_slice_$(views_corner).spef VIEWS_POINTS=$< VIEWS_MEASURED=$@
+# The block timed at the points of one model's tables, one mode and corner a session, with the parasitics of the
+# release's sign-off run at that corner. One rule for each corner, whose stem is the mode; the variables take the
+# corner.
+VIEWS_CHECK_PARASITICS = $(SIGNOFF_RUN)/parasitics
+views_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+VIEWS_CHECK_VARIABLES = VIEWS_MODE=$* VIEWS_CORNERS=$(1) VIEWS_SPEF=$(VIEWS_CHECK_PARASITICS)/$(call views_upper,$(1)).spef \
+	VIEWS_POINTS=$< VIEWS_MEASURED=$@
+VIEWS_CHECK_INPUTS := $(ROOT)/scripts/views_check.tcl $(VIEWS_INPUTS)
 
-$(VIEWS_CHECK_DIR)/%.timing: $(VIEWS_CHECK_DIR)/%.points $(ROOT)/scripts/views_check.tcl $(VIEWS_INPUTS)
-	$(call views_session,views_check.tcl,check_$*,$(VIEWS_CHECK_VARIABLES))
+$(VIEWS_CHECK_DIR)/%_ss.timing: $(VIEWS_CHECK_DIR)/%_ss.points $(VIEWS_CHECK_PARASITICS)/SS.spef $(VIEWS_CHECK_INPUTS)
+	$(call views_session,views_check.tcl,check_$*_ss,$(call VIEWS_CHECK_VARIABLES,ss))
+
+$(VIEWS_CHECK_DIR)/%_tt.timing: $(VIEWS_CHECK_DIR)/%_tt.points $(VIEWS_CHECK_PARASITICS)/TT.spef $(VIEWS_CHECK_INPUTS)
+	$(call views_session,views_check.tcl,check_$*_tt,$(call VIEWS_CHECK_VARIABLES,tt))
+
+$(VIEWS_CHECK_DIR)/%_ff.timing: $(VIEWS_CHECK_DIR)/%_ff.points $(VIEWS_CHECK_PARASITICS)/FF.spef $(VIEWS_CHECK_INPUTS)
+	$(call views_session,views_check.tcl,check_$*_ff,$(call VIEWS_CHECK_VARIABLES,ff))
