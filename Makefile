@@ -198,16 +198,20 @@ check-abstract-fault: $(ABSTRACT_LEF)
 		test $$status -eq 1 && grep -q '^MISS  pin in_data\[0\]' $(ABSTRACT_FAULT).log
 
 # TIMING VIEWS
-# Netlist, parasitics and constraints of the routed block, and its Liberty model for each mode and corner. The rules
-# that write them stand in tools/tools.mk. check-views times the block at the points of every model's tables and
-# compares. The fault case moves one setup table of in_data[192], the input whose long port wire gets the largest
-# allowance, by 10 ps in a copy, and passes only when the check fails on that table.
+# Netlist, parasitics and constraints of the routed block, and its Liberty model for each mode and corner. The
+# parasitics are extracted by OpenROAD from the routed DEF, as sign-off extracts them (scripts/views_extract.tcl), so
+# that the views carry the timing that sign-off closed; the other rules stand in tools/tools.mk. check-views times
+# the block at the points of every model's tables with the parasitics of the release's sign-off run, so it runs after
+# sign-off, and compares. The fault cases move one setup table of in_data[192], the input whose long port wire gets
+# the largest allowance, by 10 ps in a copy, and the clock arrival of the FF model by 2% of the mean arrival (every
+# clock-to-output and hold table later, every setup table earlier), and each passes only when the check fails on it.
 
 VIEWS_MODELS := func_ss func_tt func_ff shift_ss shift_ff
 VIEWS := $(VIEWS_DIR)/cpe_slice.v $(foreach corner,ss tt ff,$(VIEWS_DIR)/cpe_slice_$(corner).spef) \
 	$(VIEWS_DIR)/cpe_slice_func.sdc $(VIEWS_DIR)/cpe_slice_shift.sdc \
 	$(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/cpe_slice_$(model).lib)
 VIEWS_FAULT := $(VIEWS_CHECK_DIR)/fault/cpe_slice_func_ss.lib
+VIEWS_CLOCK_FAULT := $(VIEWS_CHECK_DIR)/fault/cpe_slice_func_ff.lib
 CHECK_LIBERTY = python3 $(ROOT)/scripts/check_liberty.py
 
 .PHONY: views check-views check-views-fault
@@ -221,6 +225,13 @@ SPARE_LIST = $(RELEASE_BUILD)/views/cpe_slice_spare_cells.csv
 views: $(LAYOUT_GDS) $(ABSTRACT_LEF) $(VIEWS) $(if $(filter 1.4 1.5,$(RELEASE)),$(SPARE_LIST)) \
 	$(if $(filter 1.5,$(RELEASE)),$(BUILD)/release_1_5/views/interface.rst)
 
+# One extraction for each corner's file, since ASAP7's rules hold a single model
+$(VIEWS_DIR)/cpe_slice_%.spef: $(ROOT)/scripts/views_extract.tcl $(VIEWS_ROUTED)/6_final.gds
+	mkdir -p $(VIEWS_LOG_DIR) $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DEF=$(LAYOUT_DEF) VIEWS_SPEF=$@ \
+		openroad -no_init -no_splash -threads 4 -exit $< > $(VIEWS_LOG_DIR)/spef_$*.log 2>&1 || \
+		{ tail -n 5 $(VIEWS_LOG_DIR)/spef_$*.log; exit 1; }
+
 $(VIEWS_CHECK_DIR)/%.points: $(VIEWS_DIR)/cpe_slice_%.lib $(ROOT)/scripts/check_liberty.py
 	mkdir -p $(@D)
 	$(CHECK_LIBERTY) points $< $@
@@ -229,12 +240,17 @@ check-views: $(foreach model,$(VIEWS_MODELS),$(VIEWS_CHECK_DIR)/$(model).timing)
 	$(CHECK_LIBERTY) compare \
 		$(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/cpe_slice_$(model).lib=$(VIEWS_CHECK_DIR)/$(model).timing)
 
-check-views-fault: $(VIEWS_CHECK_DIR)/func_ss.timing
+check-views-fault: $(VIEWS_CHECK_DIR)/func_ss.timing $(VIEWS_CHECK_DIR)/func_ff.timing
 	mkdir -p $(dir $(VIEWS_FAULT))
 	$(CHECK_LIBERTY) fault $(VIEWS_DIR)/cpe_slice_func_ss.lib $(VIEWS_FAULT) --pin 'in_data[192]' \
 		--timing-type setup_rising --table rise_constraint --shift-ps 10
 	$(CHECK_LIBERTY) compare $(VIEWS_FAULT)=$< > $(VIEWS_FAULT).log; status=$$?; cat $(VIEWS_FAULT).log; \
 		test $$status -eq 1 && grep -q '^setup in_data\[192\] rise ' $(VIEWS_FAULT).log
+	$(CHECK_LIBERTY) clock-fault $(VIEWS_DIR)/cpe_slice_func_ff.lib $(VIEWS_CLOCK_FAULT) \
+		--measured $(VIEWS_CHECK_DIR)/func_ff.timing --percent 2
+	$(CHECK_LIBERTY) compare $(VIEWS_CLOCK_FAULT)=$(VIEWS_CHECK_DIR)/func_ff.timing > $(VIEWS_CLOCK_FAULT).log; \
+		status=$$?; tail -n 8 $(VIEWS_CLOCK_FAULT).log; \
+		test $$status -eq 1 && grep -q '^clock_to_output .* off by -' $(VIEWS_CLOCK_FAULT).log
 
 # ECO 1 SOURCES
 # Release 1.0's sources stay as they are. The ECO's changes to the RTL, the model and the tests are patches in eco/,

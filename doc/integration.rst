@@ -3,8 +3,10 @@ Integration notes
 
 ``cpe_slice`` is handed to chip integration as a hardened block: the GDS, a LEF abstract, Liberty timing models,
 the routed netlist, SPEF for each corner and an SDC for each mode. ``make views`` builds all of them from the
-routed layout into ``build/views/``. The abstract and the timing models are also committed in ``views/``, and every
-sign-off run proves the committed copies equal to the rebuilt ones. The figures below come from run release-1.0
+routed layout into ``build/views/``. The SPEF is OpenROAD's extraction of the routed DEF with the kit's rules and
+cut resistances, the parasitics with which sign-off times the block, and the models and SDCs are written with it.
+The abstract and the timing models are also committed in ``views/``, and every sign-off run proves the committed
+copies equal to the rebuilt ones. The figures below come from run release-1.0
 unless another run is named.
 
 Outline
@@ -149,7 +151,9 @@ of their registers on purpose, for hold at their inputs (see the specification, 
 The port budgets of the specification (input delay 376 ps, output delay 424 ps) count from the mean arrival of
 ``clk`` at the block's registers, not from the ``clk`` pin. The chip must therefore clock its equalizer and
 demapper registers with the block's insertion delay at each corner, or take the difference out of their budgets.
-The SDC files carry the budgets as numbers against the register nearest the mean arrival.
+The SDC files carry the budgets as numbers against the register nearest the mean arrival. Their headers give
+that register's clock arrival, the mean over the registers as in the table above, and the mean with the nine SRAM
+clock pins, from which sign-off counts the budgets (up to 0.1 ps lower).
 
 Reset and ``in_ready``
 ----------------------
@@ -202,15 +206,16 @@ models, so that no arc holds the driver's delay. Setup and hold include the bloc
 but no clock uncertainty, and delay arcs carry no derate, since the chip derates them as its own cells. The
 functional models hold the arc from ``rst_n`` to ``in_ready``.
 
-``make check-views`` times the routed block with its SPEF at every point of every model's tables, one corner a
-session, and compares setup and hold of every input, clock to output of every output and every pin's capacitance,
+``make check-views`` times the routed block with the parasitics of the release's sign-off run at every point of
+every model's tables, one corner a session, and compares setup and hold of every input, clock to output of every output and every pin's capacitance,
 within the tolerance that the specification derives (Hand-off views). The models keep an input port's own wire at
 its delay for a sharp edge, so at slow chip-level slews setup on the west inputs with the longest port wires (such
 as ``in_data[192]``) is up to 3.6 ps worse than the model says, and the chip should keep that margin. A model with
-one arc moved by 10 ps fails the check (``make check-views-fault``).
+one arc moved by 10 ps fails the check, and so does a model whose clock arrives 2% of the mean insertion delay
+late (``make check-views-fault``).
 
-The SPEF files of the three corners come from the kit's one set of extraction rules, so they differ only in
-rounding. ``cpe_slice_func.sdc`` and ``cpe_slice_shift.sdc`` stand alone: they source no file, and hold the clock,
+The SPEF files of the three corners come from the kit's one set of extraction rules, so they are equal but for
+their date line. ``cpe_slice_func.sdc`` and ``cpe_slice_shift.sdc`` stand alone: they source no file, and hold the clock,
 uncertainty (28 ps setup, 8 ps hold), case analysis on ``scan_mode`` and ``scan_en``, the derates, the driving cell
 and 4 fF loads, and the port budgets as numbers.
 
@@ -608,8 +613,10 @@ What a chip that took release 1.4 takes anew:
      - M2, M3, M4, V1, V2 and V3 change (``views/release_1_5/cpe_slice_mask_list.csv``). M1 keeps its shapes as
        merged polygons, and every base layer, M5, M6, M7, V4, V5 and V6 stay as in release 1.4.
    * - Timing models
-     - ``views/release_1_5/cpe_slice_{func,shift}_*.lib`` and the standalone SDCs. They differ from release 1.4's
-       only in the last digits of a few load indices, since no port path is touched.
+     - ``views/release_1_5/cpe_slice_{func,shift}_*.lib`` and the standalone SDCs. At the table points that both
+       hold, they differ from release 1.4's by at most 1.7 ps (clock to ``in_ready``, earlier) and 0.6 ps (setup
+       and hold of ``in_data[29]``): the extraction counts the coupling of the rerouted wires to their neighbours,
+       so 686 nets change, twelve clock nets among them.
    * - Spare cells
      - ``views/release_1_5/cpe_slice_spare_cells.csv``, which names what each used cell now does.
 

@@ -287,14 +287,16 @@ views to the routed block, and each tolerance below follows from how the view is
   the spacing that the technology LEF asks of a wide shape (0.072 um on M4 to M7, 0.018 um below). With
   USEMINSPACING OBS OFF a router keeps that spacing from an obstruction, so a wire can reach the pin and no wire
   of another net fits beside it.
-* The models are compared with the routed block timed with the same SPEF and the mode's constraints without the
-  driving cell, at exactly the input slews and output loads of each table point, so table interpolation and the
+* The views are written with the parasitics that sign-off times the block with: OpenROAD's extraction of the routed
+  DEF with the kit's rules and cut resistances. The models are compared with the routed block timed with the
+  parasitics of the release's sign-off run and the mode's constraints without the driving cell, at exactly the input slews and output loads of each table point, so table interpolation and the
   driver add no error. Setup and hold are compared with the 5% derates and without clock uncertainty, delay arcs
   without derates, as the models carry them. Three effects remain. The models print times to 0.01 ps and
   capacitances to 0.0001 fF. Their late delay arcs read up to 0.8 ps above the timer. And the models keep an input
   port's own wire at its delay for a sharp edge, while the timer's late side lets it grow with the input slew, by
   up to 3.55 ps on ``in_data[192]``, whose port wire carries 12 fF. Each time is therefore allowed 1 ps plus the
-  growth measured on its own path, and each capacitance 0.001 fF. An arc 10 ps off fails at every table point.
+  growth measured on its own path, and each capacitance 0.001 fF. An arc 10 ps off fails at every table point,
+  and so does a clock arrival 2% off (about 3.5 ps at FF), on every clock-to-output arc.
 
 Revision 1 (pilot slip monitor)
 -------------------------------

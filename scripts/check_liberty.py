@@ -318,7 +318,7 @@ def write_points(model, path):
 # MEASURED TIMING
 
 # Lines of the timing script: the label, two table indices, the value and, for paths from an input, the delay of
-# the input port's own wire
+# the input port's own wire. One line gives the mean clock arrival at the registers in the script's session.
 LAYOUTS = {"setup": (3, 1), "hold": (3, 1), "clock_to_output": (4, 0), "combinational": (5, 1)}
 
 
@@ -332,11 +332,15 @@ def read_measured(path):
     ports = {}
     values = {}
     wires = {}
+    arrival = None
     for number, line in enumerate(lines[1:], 2):
         words = line.split()
         try:
             if words and words[0] == "port" and len(words) == 5:
                 ports[words[1]] = (words[2], float(words[3]), float(words[4]))
+                continue
+            if words and words[0] == "clock_arrival" and len(words) == 2 and arrival is None:
+                arrival = float(words[1])
                 continue
             label_size, extra = LAYOUTS[words[0]] if words else (0, 0)
             if not label_size or len(words) != label_size + 3 + extra:
@@ -349,7 +353,9 @@ def read_measured(path):
             raise LibertyError(f"{path} line {number} not read: {line[:80]!r}")
     if not ports:
         raise LibertyError(f"{path} lists no ports")
-    return lines[0], ports, values, wires
+    if arrival is None or not arrival > 0.0:
+        raise LibertyError(f"{path} gives no mean clock arrival")
+    return lines[0], ports, values, wires, arrival
 
 
 # COMPARISON
@@ -391,7 +397,7 @@ def model_points(model):
 
 
 def compare(model, measured):
-    header, ports, values, wires = measured
+    header, ports, values, wires, _ = measured
     faults = []
     largest = {}
 
@@ -439,8 +445,23 @@ def compare(model, measured):
     return faults, largest
 
 
-# FAULT
-# A copy of a model with every value of one table moved, for the check to be seen failing
+# FAULTS
+# Copies of a model with the values of some tables moved, for the check to be seen failing
+
+# Moves every value of the table that starts on a line (counted from 1) by shift, in the model's own time unit
+def shift_table(lines, line, shift):
+    index = line - 1
+    while lines[index].strip() != "}":
+        if "values" in lines[index] or lines[index].lstrip().startswith('"'):
+            lines[index] = re.sub(r"-?\d+(\.\d+)?(?=[,\"])",
+                                  lambda match: f"{float(match.group(0)) + shift:.2f}", lines[index])
+        index += 1
+
+
+def time_scale_of(source):
+    library = parse(open(source).read()).one("library")
+    return TIME_UNITS[library.attribute("time_unit").lower()]
+
 
 def write_fault(source, copy, pin_name, timing_type, side, table_name, shift):
     model = Model(source)
@@ -450,14 +471,34 @@ def write_fault(source, copy, pin_name, timing_type, side, table_name, shift):
     if len(arcs) != 1 or table_name not in arcs[0].tables:
         raise LibertyError(f"{source}: {pin_name} has no single {side} {timing_type} arc with a {table_name} table")
     lines = open(source).read().split("\n")
-    index = arcs[0].tables[table_name].line - 1
-    while lines[index].strip() != "}":
-        if "values" in lines[index] or lines[index].lstrip().startswith('"'):
-            lines[index] = re.sub(r"-?\d+(\.\d+)?(?=[,\"])",
-                                  lambda match: f"{float(match.group(0)) + shift:.2f}", lines[index])
-        index += 1
+    shift_table(lines, arcs[0].tables[table_name].line, shift / time_scale_of(source))
     with open(copy, "w") as out:
         out.write("\n".join(lines))
+
+
+# The model of a block whose clock reaches the registers later by a share of the mean arrival: every clock-to-output
+# delay and hold constraint grows by that much, and every setup constraint shrinks by it.
+CLOCK_SHIFT_SIGN = {"rising_edge": 1.0, "hold_rising": 1.0, "setup_rising": -1.0}
+
+
+def write_clock_fault(source, copy, measured, percent):
+    model = Model(source)
+    arrival = read_measured(measured)[4]
+    shift = arrival * percent / 100.0
+    lines = open(source).read().split("\n")
+    moved = 0
+    for pin in model.pins.values():
+        for arc in pin.arcs:
+            if arc.kind not in CLOCK_SHIFT_SIGN:
+                continue
+            for name in TABLES[CHECKED[arc.kind]]:
+                shift_table(lines, arc.tables[name].line, CLOCK_SHIFT_SIGN[arc.kind] * shift / time_scale_of(source))
+                moved += 1
+    if not moved:
+        raise LibertyError(f"{source}: no clock-to-output, setup or hold table to move")
+    with open(copy, "w") as out:
+        out.write("\n".join(lines))
+    print(f"clock arrival {arrival:.1f} ps moved by {percent:g}% ({shift:.2f} ps) in {moved} tables")
 
 
 def main():
@@ -477,6 +518,11 @@ def main():
     fault.add_argument("--side", choices=("early", "late"), default="late")
     fault.add_argument("--table", required=True)
     fault.add_argument("--shift-ps", type=float, required=True)
+    clock_fault = commands.add_parser("clock-fault", help="write a copy of a model with the clock arrival moved")
+    clock_fault.add_argument("liberty")
+    clock_fault.add_argument("copy")
+    clock_fault.add_argument("--measured", required=True, help="the timing script's results, for the mean arrival")
+    clock_fault.add_argument("--percent", type=float, required=True)
     args = parser.parse_args()
 
     try:
@@ -485,6 +531,9 @@ def main():
             return 0
         if args.command == "fault":
             write_fault(args.liberty, args.copy, args.pin, args.timing_type, args.side, args.table, args.shift_ps)
+            return 0
+        if args.command == "clock-fault":
+            write_clock_fault(args.liberty, args.copy, args.measured, args.percent)
             return 0
     except LibertyError as error:
         print(f"FAIL {error}")
@@ -500,6 +549,7 @@ def main():
             print(f"not checked: {error}")
             failed = True
             continue
+        print(f"mean clock arrival at the registers, as timed: {read_measured(timing)[4]:.1f} ps")
         for fault_line in faults:
             print(fault_line)
         for kind in sorted(largest):

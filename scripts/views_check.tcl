@@ -1,5 +1,15 @@
 source [file dirname [info script]]/views_load.tcl
 
+# PARASITICS
+# The block is timed with sign-off's parasitics of the routed block, so the check compares each model with the
+# timing that sign-off closed. A file older than the layout was extracted from another one.
+
+if {![file isfile $::env(VIEWS_SPEF)]} {
+  error "views_check: $::env(VIEWS_SPEF) is missing; run sign-off on the release first"
+}
+if {[file mtime $::env(VIEWS_SPEF)] < [file mtime $::env(VIEWS_LAYOUT)]} {
+  error "views_check: $::env(VIEWS_SPEF) is older than the layout, so it was extracted from another one"
+}
 read_spef $::env(VIEWS_SPEF)
 
 # CONSTRAINTS
@@ -41,6 +51,23 @@ close $points
 
 set report [open $::env(VIEWS_MEASURED) w]
 puts $report "mode $::env(VIEWS_MODE) corner $corners"
+
+# Mean clock arrival at the register clock pins in this session (rising edge, midway between early and late, the
+# clock port ideal as in the model), for the fault case that moves the model's clock arrival by a share of it
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {[string is double -strict $early] && [string is double -strict $late] && abs($late) < 1e6} {
+    set total [expr {$total + ($early + $late) / 2.0}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "views_check: no clock arrival at any register clock pin"
+}
+puts $report [format "clock_arrival %.4f" [expr {$total / $count}]]
 
 # The worst path end that the arguments select and that is not an output's, or an empty string
 proc worst_check {count args} {

@@ -28,7 +28,8 @@ if {![info exists ::env(VIEWS_CORNERS)]} {
 # LIBRARIES
 # A model is written with one corner loaded, because with several every corner's model takes the slow
 # clock-to-output. Only the constraints session loads all three, so that the reference register of the port budgets
-# suits every corner. The register file has a typical view only, and it is read last because its units are ns and pF.
+# suits every corner; its mean clock arrivals equal those of sessions with one corner (run views-extraction-1 in
+# runs/views.rst). The register file has a typical view only, and it is read last because its units are ns and pF.
 
 set corner_tags {ss SS tt TT ff FF}
 set corners $::env(VIEWS_CORNERS)

@@ -94,7 +94,7 @@ SRAMs out (45,159 and 45,305), and its `logic_cells` leaves out buffers and ties
 | Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
 | Abstract against the routed DEF and GDS | exact | equal, 35 checks | release 1.0's abstract, equal, 35 checks | release 1.0's abstract, equal, 35 checks | release 1.0's abstract, equal, 35 checks | its own abstract, equal, 35 checks | own check |
-| Timing models against the routed block | 1 ps plus the port wire's slew growth | within it, 5 models | within it, 5 models | within it, 5 models | within it, 5 models | within it, 5 models | own check |
+| Timing models against the routed block, timed with sign-off's parasitics | 1 ps plus the port wire's slew growth | within it, 5 models | within it, 5 models | within it, 5 models | within it, 5 models | within it, 5 models | own check |
 | Committed views against the rebuilt ones | equal | equal | equal (models and frozen table) | equal (models) | equal (models and SDCs) | equal (abstract, models, SDCs and spare-cell list) | sign-off |
 
 The ECO's own goals, set from the patch before the run (`signoff/cpe_slice_eco1.toml`), and its frozen check:
