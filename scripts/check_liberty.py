@@ -485,6 +485,7 @@ def write_clock_fault(source, copy, measured, percent):
     model = Model(source)
     arrival = read_measured(measured)[4]
     shift = arrival * percent / 100.0
+    scale = time_scale_of(source)
     lines = open(source).read().split("\n")
     moved = 0
     for pin in model.pins.values():
@@ -492,7 +493,7 @@ def write_clock_fault(source, copy, measured, percent):
             if arc.kind not in CLOCK_SHIFT_SIGN:
                 continue
             for name in TABLES[CHECKED[arc.kind]]:
-                shift_table(lines, arc.tables[name].line, CLOCK_SHIFT_SIGN[arc.kind] * shift / time_scale_of(source))
+                shift_table(lines, arc.tables[name].line, CLOCK_SHIFT_SIGN[arc.kind] * shift / scale)
                 moved += 1
     if not moved:
         raise LibertyError(f"{source}: no clock-to-output, setup or hold table to move")
