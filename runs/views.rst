@@ -129,3 +129,51 @@ the wires that revision 2 reroutes to their neighbours (686 nets change between 
 among them). The models of ``8b10431`` already differed by up to 1.7 ps on ``in_ready``.
 
 The layouts, the sign-off parasitics and the integration notes' timing figures do not change.
+
+Run views-1 (all six releases)
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``3c2e893``, on a build that the same session had rebuilt from the
+committed files (release 1.4's routed DEF equal to ``flow/l32_eco2/start.sha256``, and the seven layout pictures
+equal to the committed ones byte for byte), 87 min 20 s. Each release's views were written by the new flow before
+its sign-off run, and the committed ones equal them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Model check (five models, sign-off's parasitics)
+     - Clock fault: arrival, shift, mismatches
+   * - ``cpe_slice``
+     - SIGNOFF PASS, 29 checks
+     - 0 mismatches
+     - 176.9 ps, 3.54 ps, 168,224
+   * - ``cpe_slice_eco1``
+     - SIGNOFF PASS, 30 checks
+     - 0 mismatches
+     - 177.4 ps, 3.55 ps, 168,218
+   * - ``cpe_slice_rec1``
+     - SIGNOFF PASS, 30 checks
+     - 0 mismatches
+     - 141.2 ps, 2.82 ps, 170,234
+   * - ``cpe_slice_grade2``
+     - SIGNOFF PASS, 30 checks
+     - 0 mismatches
+     - 140.9 ps, 2.82 ps, 169,190
+   * - ``cpe_slice_l32``
+     - SIGNOFF PASS, 29 checks
+     - 0 mismatches
+     - 144.4 ps, 2.89 ps, 153,080
+   * - ``cpe_slice_l32_eco2``
+     - SIGNOFF PASS, 30 checks
+     - 0 mismatches
+     - 144.4 ps, 2.89 ps, 153,080
+
+The setup fault case (``in_data[192]`` moved 10 ps) failed with 64 mismatches in each. Every other own check and
+run figure passed, and ``--record`` left ``runs/signoff.csv`` unchanged. The clock fault's arrival is the mean at
+the register clock pins in the check's session at FF, whose clock port is ideal as in the model.
+
+The release bars of ``cpe_slice_l32_eco2`` (``signoff run signoff/cpe_slice_l32_eco2.toml --release`` on the same
+build, after the run) gave SIGNOFF PASS with 31 checks passed and nothing pending. The bars of the other five
+configurations were not run again.

@@ -57,7 +57,17 @@ made as such a fix.
   `--record`, 166 minutes) rebuilt and signed off all six releases: SIGNOFF PASS for the six configurations, and the
   own checks of all six passed, release 1.5's frozen table, spare-cell check, mask list and touched endpoints among
   them. The release bars of release 1.5 (`signoff run signoff/cpe_slice_l32_eco2.toml --release` on the same build)
-  gave SIGNOFF PASS with 31 checks passed and nothing pending. Commits after `7595398` change only documents, run records and the README.
+  gave SIGNOFF PASS with 31 checks passed and nothing pending.
+
+Commits after `7595398` leave every layout as it was. From `ca9ed1d` on, the hand-off views of all six releases
+are written with the parasitics with which sign-off times the block, and the model check times each release with
+the parasitics of its own sign-off run (`runs/views.rst`); the committed models of all six releases and the SDCs of
+releases 1.3 to 1.5 were written again. Run views-1 (`make signoff` with `--record` at `3c2e893`, on a build that
+the same session had rebuilt from the committed files, 87 minutes) signed off all six configurations again: SIGNOFF
+PASS for each, with the new views compared equal to the rebuilt ones, and the own checks of all six passed, the
+model check and its two fault cases among them. The release bars of release 1.5 (`signoff run
+signoff/cpe_slice_l32_eco2.toml --release` on the same build) gave SIGNOFF PASS again with 31 checks passed and
+nothing pending; those of releases 1.0 to 1.4 were not run again.
 
 ![Routed layout of release 1.5, the spare cells that revision 2 uses in green](runs/release_1_5_layout.png)
 
@@ -69,7 +79,8 @@ release-1.1 at `529ae6b` (the same in runs release-1.2 to release-1.4), those of
 `d0d165f` (the same in runs release-1.3 and release-1.4), those of release 1.3 from run release-1.3 at `dda0b83`, and those of
 release 1.4 from run release-1.4 at `86f4ca6`. Run release-1.4 gave the figures of releases 1.0 to 1.3 again. The
 figures of release 1.5 come from run release-1.5 at `7595398`, which gave the figures of releases 1.0 to 1.4 again
-and equal those of run eco2-whole-1 before it. The main figures of all six are in `runs/signoff.csv`.
+and equal those of run eco2-whole-1 before it. Run views-1 at `3c2e893` gave the figures of all six again. The main
+figures of all six are in `runs/signoff.csv`.
 
 Cell counts of a synthesis differ by tool: synthesis counts every instance of its netlist, the SRAMs among them
 (45,167 for the derivative's first synthesis, 45,313 for revision 2), while sign-off's `synth_cells` leaves the
@@ -277,7 +288,24 @@ Closed for release 1.5 (ECO 2, revision 2 of derivative L32):
   scan chains and flush); every endpoint of the block given a path class (`make path-classes`), with the worst setup
   and hold paths named; the hand-off in `views/release_1_5/` and the integration notes, Derivative L32, revision 2.
 
+Closed after release 1.5:
+- The interface note (and with it revision 2's note in `views/release_1_5/`), the specification and the integration
+  notes: the row for thresholds out of order, the cycles of `ERROR_FLAGS` bits 3 and 4 and of `BLOCK_LOG2` and the
+  thresholds, the range of a steady phase slope that the variance estimate removes (from
+  `scripts/slope_range.py`), scan capture, power-up, the smoother's clamp of two turns, and the core rows of the
+  36-lane outline.
+- The hand-off views written with sign-off's parasitics: OpenROAD's extraction of the routed DEF with the kit's
+  rules and cut resistances (`scripts/views_extract.tcl`), equal to sign-off's SPEF but for its date line on
+  release 1.0. The layout tool's own extraction gave 14% more capacitance and put the clock 1.2 to 2.5% late in the
+  views (run views-extraction-1). The model check times every model with the parasitics of the release's sign-off
+  run and fails on a clock arrival moved by 2%, and the SDC headers give the integration notes' mean insertion
+  delays.
+
 Open:
+- `make check-views` and `make own-checks` need the release's sign-off run first, whose parasitics the model check
+  times with; without them the check fails.
+- The SDC headers and the integration notes count the mean insertion delay over the registers, while sign-off's
+  port budgets count from the mean with the nine SRAM clock pins, 0.0 to 0.1 ps lower. The headers give both.
 - `make l32-eco2-wrong-models`, which shows each new case of revision 2 failing on a wrong model, runs outside CI
   and outside `make signoff`.
 - Sign-off's DRC deck samples 45 of the die's 221 windows. Over three draws, 832 of the 834 wiring elements that
@@ -352,22 +380,23 @@ runs, from the 32-lane copy, a short run, the model's tests, the generator's che
 does the same for revision 2 of the derivative from its own copy, with its patch check, and runs the sign-off bench,
 coverage and mutant checks of `cpe_slice_l32_eco2`; of the derivative's two revisions, CI runs those of revision 2
 only, and sign-off runs both. A clean run took 20 min 29 s at `86f4ca6` (`.ci/run` on a clean clone with an empty
-HOME, beside the release run), and 20 min 20 s at `7595398`, also beside the release run.
+HOME, beside the release run), 20 min 20 s at `7595398`, also beside the release run, and 11 min 25 s at `ca9ed1d`
+beside a sign-off run.
 
-`make route` builds release 1.0's routed layout and GDS, `make views` its hand-off views, `make own-checks` runs
-the project's own checks on them. `make eco-source` builds the patched revision-1 sources under `build/eco1/src`,
-`make eco-layout` the ECO on release 1.0's routed database, `make rec1-layout` release 1.2's layout, `make
-grade2-synth` and `make grade2-layout` release 1.3's synthesis and layout, and `make l32-source`, `make l32-synth`
-and `make l32-layout` release 1.4's sources, synthesis and layout (`make l32-spare-trial` repeats its equivalence
-trial with two spare groups), and `make l32-eco2-source`, `make l32-eco2-synth` and `make l32-eco2` release 1.5's
-sources, synthesis and metal-only ECO (`make l32-eco2-registers` lists the registers that revision 2 changes).
-`RELEASE=1.1` to `RELEASE=1.5` points `views`, `own-checks`, `clock-figures`,
-`path-classes` and `command-path` at that release's layout, and with `RELEASE=1.2` or above also `census` and
-`port-arrivals`. `make census` alone counts release 1.1, and `make speed-census` times release 1.2 at the grade's
-clock. `make signoff` does all of that for the six releases and runs the six sign-off configurations (about
-three hours). The release bars are a run of their own, after a recorded one: `signoff run signoff/NAME.toml
---release` for `cpe_slice`, `cpe_slice_eco1`, `cpe_slice_rec1`, `cpe_slice_grade2`, `cpe_slice_l32` and
-`cpe_slice_l32_eco2`.
+`make route` builds release 1.0's routed layout and GDS, `make views` its hand-off views, `make own-checks` runs the
+project's own checks on them, after the release's sign-off run, whose parasitics the model check reads. `make
+eco-source` builds the patched revision-1 sources under `build/eco1/src`, `make eco-layout` the ECO on release 1.0's
+routed database, `make rec1-layout` release 1.2's layout, `make grade2-synth` and `make grade2-layout` release 1.3's
+synthesis and layout, and `make l32-source`, `make l32-synth` and `make l32-layout` release 1.4's sources, synthesis
+and layout (`make l32-spare-trial` repeats its equivalence trial with two spare groups), and `make l32-eco2-source`,
+`make l32-eco2-synth` and `make l32-eco2` release 1.5's sources, synthesis and metal-only ECO (`make
+l32-eco2-registers` lists the registers that revision 2 changes). `RELEASE=1.1` to `RELEASE=1.5` points `views`,
+`own-checks`, `clock-figures`, `path-classes` and `command-path` at that release's layout, and with `RELEASE=1.2` or
+above also `census` and `port-arrivals`. `make census` alone counts release 1.1, and `make speed-census` times
+release 1.2 at the grade's clock. `make signoff` does all of that for the six releases and runs the six sign-off
+configurations (about three hours). The release bars are a run of their own, after a recorded one: `signoff run
+signoff/NAME.toml --release` for `cpe_slice`, `cpe_slice_eco1`, `cpe_slice_rec1`, `cpe_slice_grade2`,
+`cpe_slice_l32` and `cpe_slice_l32_eco2`.
 
 The project needs the machine's `signoff` command, OpenROAD with its flow scripts and the ASAP7 platform in
 `$FLOW_HOME`, KLayout, Verilator, ImageMagick (for the layout picture) and Python 3. The synthesis, layout,
