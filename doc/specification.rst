@@ -296,7 +296,7 @@ views to the routed block, and each tolerance below follows from how the view is
   port's own wire at its delay for a sharp edge, while the timer's late side lets it grow with the input slew, by
   up to 3.55 ps on ``in_data[192]``, whose port wire carries 12 fF. Each time is therefore allowed 1 ps plus the
   growth measured on its own path, and each capacitance 0.001 fF. An arc 10 ps off fails at every table point,
-  and so does a clock arrival 2% off (about 3.5 ps at FF), on every clock-to-output arc.
+  and so does a model whose clock arrival is 2% of the mean insertion delay off (2.8 to 3.6 ps at FF).
 
 Revision 1 (pilot slip monitor)
 -------------------------------
