@@ -271,9 +271,20 @@ or fewer give no usable estimate.
 
 The slope is removed only while the spacing-7 differences of ``s7`` stay within its saturation, since a saturated difference
 takes off more than ``s7`` holds. At the noise for which the default rows are generated (pilot SNR 14 dB and the walk of each
-row), ``VARIANCE`` reads at most 1% low on average up to a slope of 219, 220, 215 and 197 per pilot spacing (1/4096 turn) at
-the noise of rows 0, 1, 2 and 3: about 83 to 93 MHz of residual frequency offset at 31 GBd with ``H`` = 18 (36 lanes), 93 to
-104 MHz with ``H`` = 16 (32 lanes). A steeper slope reads low, down to 0, and the estimated row falls with it toward row 0.
+row), the saturation takes ``VARIANCE`` at most 1% lower on average up to a slope of 219, 220, 215 and 197 per pilot
+spacing (1/4096 turn), rising or falling, at the noise of rows 0, 1, 2 and 3: about 83 to 93 MHz of residual frequency
+offset of either sign at 31 GBd with ``H`` = 18 (36 lanes), 93 to 104 MHz with ``H`` = 16 (32 lanes). A steeper slope of
+either sign reads low, down to 0, and the estimated row falls with it toward row 0.
+
+Because ``F`` is rounded down, a slope ``m`` per pilot spacing also shifts ``VARIANCE`` on average by
+``0.75 m (1 - 2^(5 - B))``, up for a rising phase and down for a falling one, beside the saturation above: where the phase
+noise spreads ``E`` over many steps of ``2^(B - 5)``, the fraction of a unit that the rounding drops from ``F`` averages
+``(1 - 2^(5 - B)) / 2``, and ``Q`` moves by 1.5 ``m`` for each unit of ``F``. The shift does not shrink with longer blocks
+and is 0 for ``BLOCK_LOG2`` up to 5. At the reset value of ``BLOCK_LOG2`` it is 0.73 ``m``, so 159, 160, 156 and 143 at the
+slopes above: 19%, 6.4%, 1.9% and 0.6% of ``VARIANCE`` at the noise of rows 0 to 3 (827, 2,481, 8,269 and 24,807). A
+threshold is therefore reached where six times the phase-noise variance is lower by the shift for a rising phase and higher
+by it for a falling one.
+
 A steady slope ``m`` per pilot spacing also offsets the smoothed phase by ``m`` times the taps' centre of mass,
 (sum over i of ``TAP[row][i]`` * (i - 3)) / 256, which is 0.44, 0.34, 0.19 and 0.06 for the default rows 0 to 3. These
 figures are printed by ``scripts/slope_range.py``.
@@ -411,7 +422,7 @@ Addresses are 12-bit word addresses. Every register is 32 bits wide on reads, wi
      - RO
      - 0
      - [15:0], six times the phase-noise variance per pilot spacing in (1/4096 turn)\ :sup:`2`, with a steady phase slope
-       removed
+       removed (see Variance and row)
      - 0, 1
    * - ``0x009``
      - ``ROW``

@@ -291,8 +291,9 @@ Closed for release 1.5 (ECO 2, revision 2 of derivative L32):
 Closed after release 1.5:
 - The interface note (and with it revision 2's note in `views/release_1_5/`), the specification and the integration
   notes: the row for thresholds out of order, the cycles of `ERROR_FLAGS` bits 3 and 4 and of `BLOCK_LOG2` and the
-  thresholds, the range of a steady phase slope that the variance estimate removes (from
-  `scripts/slope_range.py`), scan capture, power-up, the smoother's clamp of two turns, and the core rows of the
+  thresholds, the range of a steady phase slope, rising or falling, within which the saturation of the spacing-7
+  differences takes `VARIANCE` at most 1% lower, and the mean shift of `VARIANCE` with the slope's sign that rounding the
+  mean increment down adds (both from `scripts/slope_range.py`), scan capture, power-up, the smoother's clamp of two turns, and the core rows of the
   36-lane outline.
 - The hand-off views written with sign-off's parasitics: OpenROAD's extraction of the routed DEF with the kit's
   rules and cut resistances (`scripts/views_extract.tcl`), equal to sign-off's SPEF but for its date line on
