@@ -79,8 +79,10 @@ release-1.1 at `529ae6b` (the same in runs release-1.2 to release-1.4), those of
 `d0d165f` (the same in runs release-1.3 and release-1.4), those of release 1.3 from run release-1.3 at `dda0b83`, and those of
 release 1.4 from run release-1.4 at `86f4ca6`. Run release-1.4 gave the figures of releases 1.0 to 1.3 again. The
 figures of release 1.5 come from run release-1.5 at `7595398`, which gave the figures of releases 1.0 to 1.4 again
-and equal those of run eco2-whole-1 before it. Run views-1 at `3c2e893` gave the figures of all six again. The main
-figures of all six are in `runs/signoff.csv`.
+and equal those of run eco2-whole-1 before it. Run views-1 at `3c2e893` gave the figures of all six again. Run
+interface-note-1 (`make RELEASE=1.5 release-signoff` at `e0d2514`, after a change of the interface note alone) gave
+SIGNOFF PASS and release 1.5's recorded figures again, and its own checks passed. The main figures of all six are in
+`runs/signoff.csv`.
 
 Cell counts of a synthesis differ by tool: synthesis counts every instance of its netlist, the SRAMs among them
 (45,167 for the derivative's first synthesis, 45,313 for revision 2), while sign-off's `synth_cells` leaves the
